@@ -1,0 +1,19 @@
+{
+  "top": "dfe_cluster",
+  "files": ["rtl/common/clock_gate.sv", "rtl/common/sync_2ff.sv", "rtl/common/reset_sync.sv", "rtl/common/hist_ram.sv",
+            "rtl/lane/dfe_lane.sv", "rtl/top/dfe_cluster.sv"],
+  "inc": [],
+  "clocks": [{"port": "clk", "period_ns": 1.2047, "target_ns": 1.2047},
+             {"port": "pclk", "period_ns": 5.0, "target_ns": 5.0}],
+  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "more_resets": [{"port": "presetn", "active": "low", "sync": false}],
+  "bench": {"top": "dfe_cluster_tb", "files": ["tb/dfe_cluster_tb.sv"], "inc": [], "data": [], "seconds": 20,
+            "plusargs": ["+test=workload"]},
+  "spec": "doc/spec.rst",
+  "model": null,
+  "macros": ["fakeram7_256x32"],
+  "platform": "asap7",
+  "flow": {"config": "flow/dfe_cluster/config.mk", "sdc": ["constraints/dfe_cluster.sdc"]},
+  "goal": {"figure": null, "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}

@@ -1,0 +1,16 @@
+module clock_gate (
+  input  logic clk,
+  input  logic enable,
+  input  logic test_enable,
+  output logic gated_clk
+);
+
+  // kit integrated clock gate, kept as an instance so synthesis and timing see a real gate
+  ICGx1_ASAP7_75t_R u_icg (
+    .CLK (clk),
+    .ENA (enable),
+    .SE  (test_enable),
+    .GCLK(gated_clk)
+  );
+
+endmodule

@@ -1,0 +1,18 @@
+module reset_sync (
+  input  logic clk,
+  input  logic reset_n_in,
+  output logic reset_out
+);
+
+  // plain flops: no scan flop of the kit has an asynchronous reset
+  logic stage1;
+  logic stage2;
+
+  always_ff @(posedge clk) begin
+    stage1 <= ~reset_n_in;
+    stage2 <= stage1;
+  end
+
+  assign reset_out = stage2;
+
+endmodule
