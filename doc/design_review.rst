@@ -1,0 +1,120 @@
+=============
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it and who
+worked concrete cases through it step by step. Each finding below has its failing case,
+its fix and the test or run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 28 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - A correction changed only its own sample, so the loop's wrong symbol still fed
+       the next one. On the noise-free channel ``y(i) = 16a(i) + 12a(i-1) + 2a(i+1)``
+       with thresholds -32, 0 and +32 and the symbols +3 -3 +3 +1 +1 +1, three of the
+       last five outputs were wrong where a one-tap DFE gets all of them right. The
+       correction only moved the error one sample later.
+     - high
+     - The branch bank compares each sample with all twelve h1-offset thresholds. The
+       correction composes full four-entry maps in a second prefix network from its own
+       last-symbol register, so each output equals the one-tap DFE decision.
+     - ``dfe_lane_tb +test=dr1``, ``dfe_lane_tb +test=noisy``
+   * - DR-2
+     - The APB handshake lost or misdirected transfers across a reset of one domain. A
+       ``presetn`` pulse while a bin read waited behind a histogram clear let the next
+       access, a write, be answered OKAY from the old read's acknowledge, and the write
+       was never issued. A four-cycle ``rst_n`` pulse during a write let the write land
+       after ``apb_pslverr`` had been returned.
+     - high
+     - The main side returns a busy level, and the bridge raises a request only while
+       busy and acknowledge are low. The main side takes only a request that rises after
+       its reset ends. An access that meets a main reset ends with ``apb_pslverr``.
+     - ``dfe_cluster_tb +test=resets``
+   * - DR-3
+     - A lane with its clock stopped missed its reset. With ``clk_en`` low and ``rst_n``
+       asserted alone, the root gate passed no edge, so the accumulators, the event
+       counter and the valid pipeline kept their old values. From a random start
+       ``fec_valid`` rose with no beat sent.
+     - high
+     - The tile's root gate enable includes its reset, and the engine's gate enable
+       includes the engine's reset.
+     - ``dfe_lane_tb +test=reset``, ``make xcheck``
+   * - DR-4
+     - Clock gates with their test enable tied low stopped scan shift. Inferred gates
+       and the histogram gate, closed while idle, held their flops with ``scan_en``
+       high, so a 0011 flush through a chain lost bits.
+     - medium
+     - All clock gates, inferred ones included, have their test enable on ``scan_en``.
+     - ``make scan-sim``, ``make fpcheck``
+   * - DR-5
+     - Commands written to a stopped lane were lost. With the lane stopped, a
+       ``coef_load`` written and then ``clk_en`` raised, the tile never saw an edge with
+       the load high and ran on its old coefficients.
+     - medium
+     - The root gate's enable includes ``cfg_coef_load`` and ``cfg_event_clear``, so
+       the one-cycle command pulse gets its edge on a stopped tile.
+     - ``dfe_lane_tb +test=commands``, ``dfe_cluster_tb +test=lanes_off``
+   * - DR-6
+     - The tile's cell and area estimates were below what its own pipeline needs. The
+       stage table needs about 4,550 flops (1,658 um^2 as SDFHx1) and at least 30,000
+       logic cells, so 3,400 um^2 of cells would fill 68 to 97% of a 54 x 108 um core.
+     - high
+     - The estimate is 32,000 cells with 4,500 flops. The outline is set from the
+       synthesized area with scan flops plus 300 um^2, over 0.58, and the top's pitch
+       and size follow from the tile's LEF.
+     - First synthesis record in ``runs/``, ``make fpcheck``
+   * - DR-7
+     - Bumps on a 100 um grid for each net could not hold the top's 2.0% drop. At about
+       200 mW at TT over a 165 um die, two rows of 11 bumps gave 2.35%, and one row of
+       10 offset in y gave 8.3%, on a mesh of 1.6 um straps every 10 um.
+     - high
+     - Bumps on a 50 um grid for each net, with VDD and VSS offset by 25 um, each given
+       to sign-off as the strap points under a 16 um pad.
+     - The top's sign-off ir check
+   * - DR-8
+     - A delay-matched clock leaf for the west block could not track the trunk at both
+       corners. About 125 ps of the lanes' latency is wire, the same at all corners,
+       while cells at FF take 0.56 of their SS delay, so a leaf matched with cells is
+       55 to 98 ps off at one corner.
+     - medium
+     - The west block's main-domain flops hang on lane 0's root.
+     - ``make flat-timing``
+   * - DR-9
+     - The tile's pitch and origin put its pins off the top's tracks. With tile j at
+       x = 40 + 64j only 2 of 16 copies lay on both the 0.036 um M3 and the 0.048 um M5
+       grids, and y = 50 was off the 0.048 um M4 grid for all copies.
+     - medium
+     - Tile width and x origins are multiples of 0.144 um and y origins multiples of
+       2.16 um, with channels of at most 10 um.
+     - ``make fpcheck``, the top's sign-off routing check
+   * - DR-10
+     - An APB reset in mid-access could write a wrong lane register. The synchronizer
+       still delivered the captured request to the main side while the reset changed the
+       bridge's payload registers under it.
+     - high
+     - The payload registers are outside ``presetn`` and load only while the
+       synchronized busy and acknowledge are low. Those two synchronizers reset to 1.
+     - ``dfe_cluster_tb +test=resets``
+   * - DR-11
+     - The previous symbol after a gap in ``ffe_valid`` was undefined. A beat after an
+       invalid cycle could be resolved from the invalid cycle's data.
+     - high
+     - The last-symbol registers and the saved P(63) update only on valid beats, and
+       their values after reset and after a clock restart are specified. Events count
+       only on valid beats.
+     - ``dfe_lane_tb +test=gaps`` (random data in invalid cycles),
+       ``dfe_lane_tb +test=reset``, ``dfe_lane_tb +test=clock_enable``
+   * - DR-12
+     - The LMS had no defined error or reference level, so the h1 tap could wander and
+       ``pre`` could run to saturation.
+     - high
+     - Expected levels are derived from the thresholds, the error includes the h1 and
+       ``pre`` terms, and the updates of all five accumulators are specified.
+     - ``dfe_lane_tb +test=lms`` (channel with known taps)
