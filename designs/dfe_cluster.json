@@ -1,7 +1,10 @@
 {
   "top": "dfe_cluster",
   "files": ["rtl/common/clock_gate.sv", "rtl/common/sync_2ff.sv", "rtl/common/reset_sync.sv", "rtl/common/hist_ram.sv",
-            "rtl/lane/dfe_lane.sv", "rtl/top/dfe_cluster.sv"],
+            "rtl/lane/dfe_lane.sv",
+            "rtl/top/cluster_apb_bridge.sv", "rtl/top/cluster_bus_master.sv", "rtl/top/cluster_west.sv",
+            "rtl/top/cluster_lane_slice.sv", "rtl/top/cluster_hist_engine.sv", "rtl/top/cluster_strip.sv",
+            "rtl/top/dfe_cluster.sv"],
   "inc": [],
   "clocks": [{"port": "clk", "period_ns": 1.2047, "target_ns": 1.2047},
              {"port": "pclk", "period_ns": 5.0, "target_ns": 5.0}],
