@@ -1,0 +1,29 @@
+DESIGN := dfe_cluster
+SDC := constraints/dfe_cluster.sdc
+RTL_FILES ?= $(shell python3 -c "import json; print(' '.join(json.load(open('designs/dfe_cluster.json'))['files']))")
+
+# tiles are hardened apart and enter as their abstract views; the memories are the kit's
+export BLACKBOXES := dfe_lane
+export MACROS := fakeram7_256x32
+export LANE_VIEWS := build/abstract_lane
+
+# outline around the tile row
+export WEST_WIDTH := 40
+export STRIP_HEIGHT := 50
+export CHANNEL := 10
+export NORTH_BAND := 4.32
+export EAST_MARGIN := 2.16
+export CORE_MARGIN := 0.54
+export MACRO_HALO_X := 1.08
+export MACRO_HALO_Y := 0.54
+
+export TAP_DISTANCE := 25
+export PLACE_DENSITY := 0.60
+export SIGNAL_LAYERS := M2-M7
+export SCAN_COLUMN_WIDTH := 12
+
+# inputs of the layout steps that the common rules do not list
+build/dfe_cluster/layout/2_floorplan.odb: $(LANE_VIEWS)/dfe_lane.lef $(LANE_VIEWS)/dfe_lane_ss.lib \
+	flow/dfe_cluster/setup.tcl flow/dfe_cluster/macros.tcl
+build/dfe_cluster/layout/3_place.odb: $(LANE_VIEWS)/dfe_lane_ss.lib flow/dfe_cluster/setup.tcl \
+	flow/dfe_cluster/scan_stitch.tcl flow/dfe_cluster/areas.tcl
