@@ -14,3 +14,7 @@ synthesize = MODE=func THREADS=$(SYNTH_THREADS) gatesyn tools/synth.tcl $(1) $(2
 # $(call layout,SCRIPT,LOG,THREADS)
 layout = MODE=func laypnr -exit -no_splash -threads $(3) -log $(2) $(1) > /dev/null \
 	|| { tail -20 $(2); exit 1; }
+
+# $(call simulate,TOP,FILES): four-state simulation at zero delay
+SIM_THREADS ?= 4
+simulate = poppy sim -nospecify --timescale 1ns/1ps --threads $(SIM_THREADS) --top $(1) $(2)
