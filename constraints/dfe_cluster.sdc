@@ -75,6 +75,14 @@ set_input_delay {*}$pclk_outside -min 0 [get_ports "scan_in\[$lanes\]"]
 set_output_delay {*}$pclk_outside -max 2000 [get_ports "scan_out\[$lanes\]"]
 set_output_delay {*}$pclk_outside -min 0 [get_ports "scan_out\[$lanes\]"]
 
+# in func the chains do not shift: scan_en is 0, so scan_in reaches only deselected scan inputs and
+# scan_out is read by the tester in shift alone; the chain ports of the far lanes lie over 1 mm from
+# the west edge and are timed in shift at 10 ns
+if {$::MODE eq "func"} {
+    set_false_path -from [get_ports {scan_in[*]}]
+    set_false_path -to [get_ports {scan_out[*]}]
+}
+
 # clk and pclk are asynchronous: each crossing is held to one period of the faster clock
 # and has no hold check, since its synchronizer absorbs any arrival
 set_max_delay -ignore_clock_latency $fast_period -from [get_clocks clk] -to [get_clocks pclk]

@@ -32,7 +32,7 @@ foreach inst [$block getInsts] {
             $scan_flop setPlacementStatus $status
         }
         incr swapped
-    } elseif {[$master isSequential] && ![string match SDF* $name] && ![string match ICG* $name]} {
+    } elseif {[$master isSequential] && ![$master isBlock] && ![string match SDF* $name] && ![string match ICG* $name]} {
         error "$name ([$inst getName]) has no scan twin"
     }
 }

@@ -1,4 +1,3 @@
-# standard-cell use of the west block, the strip under each tile and the rest of the core
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
@@ -12,7 +11,7 @@ foreach inst [$block getInsts] {
 set tile_y [[lindex $tile_boxes 0] yMin]
 set west_edge [tcl::mathfunc::min {*}[lmap box $tile_boxes { $box xMin }]]
 
-# free row area of each part: rows less macros
+# cell area against row area in the west block, the strip and the rest of the core
 proc part_of {x y} {
     upvar tile_y tile_y west_edge west_edge
     if {$y >= $tile_y} {

@@ -2,7 +2,7 @@ DESIGN := dfe_cluster
 SDC := constraints/dfe_cluster.sdc
 RTL_FILES ?= $(shell python3 -c "import json; print(' '.join(json.load(open('designs/dfe_cluster.json'))['files']))")
 
-# tiles are hardened apart and enter as their abstract views; the memories are the kit's
+# tiles are hardened apart and enter as their abstract views
 export BLACKBOXES := dfe_lane
 export MACROS := fakeram7_256x32
 export LANE_VIEWS := build/abstract_lane
@@ -21,6 +21,7 @@ export TAP_DISTANCE := 25
 export PLACE_DENSITY := 0.60
 export SIGNAL_LAYERS := M2-M7
 export SCAN_COLUMN_WIDTH := 12
+export ROUTING_ADJUSTMENT := 0.25
 
 # inputs of the layout steps that the common rules do not list
 build/dfe_cluster/layout/2_floorplan.odb: $(LANE_VIEWS)/dfe_lane.lef $(LANE_VIEWS)/dfe_lane_ss.lib \

@@ -9,7 +9,6 @@ run_hook after_read
 # tiles by lane, from the netlist
 set db [ord::get_db]
 set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
 set tile_master [$db findMaster dfe_lane]
 set tiles [dict create]
 foreach inst [$block getInsts] {

@@ -8,7 +8,10 @@ read_lef $::env(LANE_VIEWS)/dfe_lane.lef
 read_def $::env(IMAGE_DEF)
 set stem [file rootname $::env(IMAGE_PNG)]
 
-# the die is about seven times as wide as tall, so it is drawn whole and as its west end
-save_image -resolution 0.25 -display_option {Nets/Power false} $stem.png
-save_image -resolution 0.05 -area {0 0 200 190} -display_option {Nets/Power false} ${stem}_west.png
-save_image -resolution 0.25 -display_option {{Heat Maps/Estimated Congestion (RUDY)} true} ${stem}_rudy.png
+# cells and macros without the grid, over the whole die and at the west end, which holds the bridge and first lanes
+set die [[ord::get_db_block] getDieArea]
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+set height [expr {[$die yMax] / double($dbu)}]
+save_image -resolution 0.25 -display_option {{Nets/*} false} $stem.png
+save_image -resolution 0.1 -area [list 0 0 [expr {min(200.0, [$die xMax] / double($dbu))}] $height] \
+    -display_option {{Nets/*} false} ${stem}_west.png

@@ -1,4 +1,4 @@
-# tile row: each lane's slot starts with its channel, the tile follows
+# each lane's slot starts with its channel, and the tile follows
 dict for {lane tile} $tiles {
     set slot [expr {$west_width + $lane * $pitch}]
     place_macro -macro_name [$tile getName] -orientation R0 -exact \
@@ -25,7 +25,10 @@ if {$memories != $lanes} {
     error "$memories memories for $lanes lanes"
 }
 
-# channels and the east end of the tile row take only buffers
+# channels and the east end of the tile row stay free of cells until the clock tree, whose buffers may use them.
+# Each blockage stops short of the end caps that tapcell puts at both ends of the channel rows.
+set tap_width [[$db findMaster TAPCELL_ASAP7_75t_R] getWidth]
+set keep_clear [expr {[to_dbu $::env(MACRO_HALO_X)] + 2 * $tap_width}]
 set channel_boxes {}
 dict for {lane tile} $tiles {
     set slot [expr {$west_width + $lane * $pitch}]
@@ -34,6 +37,9 @@ dict for {lane tile} $tiles {
 lappend channel_boxes [list $row_end [[$block getCoreArea] xMax]]
 foreach box $channel_boxes {
     lassign $box left right
-    create_blockage -soft -region [list [microns $left] [microns $tile_y] \
+    set left [expr {$left + $keep_clear}]
+    set right [expr {$right - $keep_clear}]
+    if {$right <= $left} continue
+    create_blockage -region [list [microns $left] [microns $tile_y] \
         [microns $right] [microns [expr {$tile_y + $tile_height}]]]
 }

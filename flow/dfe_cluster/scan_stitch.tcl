@@ -1,5 +1,3 @@
-# chain j runs through lane j's strip flops and then tile j; the west block's clk flops lead chain 0,
-# and the pclk flops form the last chain
 set db [ord::get_db]
 set block [ord::get_db_block]
 set tile_master [$db findMaster dfe_lane]
@@ -43,7 +41,7 @@ proc clock_port {iterm} {
 
 # a column-wise snake over the flops' places
 proc snake {flops} {
-    set width [expr {$::env(SCAN_COLUMN_WIDTH) * [[ord::get_db_block] getDbUnitsPerMicron]}]
+    set width [expr {round($::env(SCAN_COLUMN_WIDTH) * [[ord::get_db_block] getDbUnitsPerMicron])}]
     set entries {}
     foreach flop $flops {
         lassign [$flop getLocation] x y
@@ -69,7 +67,8 @@ proc nearest_lane {inst} {
     return $best
 }
 
-# sort the flops into chains; synchronizers lead their chain, so that none ends on a first stage
+# chain j runs through lane j's strip flops and then tile j, and the pclk flops form the last chain.
+# The west block's clk flops and every synchronizer lead their chain, so that none ends on a first stage.
 for {set chain 0} {$chain <= $lanes} {incr chain} {
     dict set members $chain {lead {} body {}}
 }
@@ -109,7 +108,7 @@ proc stitch {first flops} {
     return $previous
 }
 
-# the rtl ties each scan_out low; the tie goes, and the chain's end takes the port's net
+# the rtl ties each scan_out low, so the tie goes and the chain's end takes the port's net
 proc free_port {name} {
     set net [[[ord::get_db_block] findBTerm $name] getNet]
     foreach iterm [$net getITerms] {

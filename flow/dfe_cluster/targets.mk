@@ -1,4 +1,6 @@
+ifndef synthesize
 include tools/tools.mk
+endif
 
 CLUSTER := $(MAKE) -f flow/common/flow.mk DESIGN_CONFIG=flow/dfe_cluster/config.mk
 CLUSTER_OUT := build/dfe_cluster
