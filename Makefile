@@ -1,6 +1,11 @@
-LANE := $(MAKE) -f flow/common/flow.mk DESIGN_CONFIG=flow/dfe_lane/config.mk
+include tools/tools.mk
 
-.PHONY: synth-lane floorplan-lane place-lane images-lane early-lane
+LANE := $(MAKE) -f flow/common/flow.mk DESIGN_CONFIG=flow/dfe_lane/config.mk
+SIGNOFF_CORES ?= 4
+
+.PHONY: all synth-lane floorplan-lane place-lane images-lane early-lane
+all: place-lane
+
 synth-lane:
 	$(LANE) synth
 floorplan-lane:
@@ -12,4 +17,41 @@ images-lane:
 
 # constraints and taps of the placed tile, before routing
 early-lane: place-lane
-	signoff run signoff/dfe_lane.toml --early build/dfe_lane/layout/3_place.def --out build/flow_early_lane
+	signoff run signoff/dfe_lane.toml -j $(SIGNOFF_CORES) --early build/dfe_lane/layout/3_place.def --out build/flow_early_lane
+
+# constraints of the top on its synthesized netlist, tiles as black boxes
+.PHONY: early-cluster
+early-cluster: synth-cluster
+	signoff run signoff/dfe_cluster.toml -j $(SIGNOFF_CORES) --early build/dfe_cluster/synth/dfe_cluster.v --out build/flow_early_cluster
+
+# function of both levels: lock, design description and testbench
+.PHONY: bench-lane bench-cluster mutants-lane mutants-cluster
+bench-lane:
+	signoff run signoff/dfe_lane.toml -j $(SIGNOFF_CORES) --only lock,design,bench --out build/function_lane
+bench-cluster:
+	signoff run signoff/dfe_cluster.toml -j $(SIGNOFF_CORES) --only lock,design,bench --out build/function_cluster
+mutants-lane:
+	signoff run signoff/dfe_lane.toml -j $(SIGNOFF_CORES) --only lock,design,bench,mutants --out build/mutants_lane
+mutants-cluster:
+	signoff run signoff/dfe_cluster.toml -j $(SIGNOFF_CORES) --only lock,design,bench,mutants --out build/mutants_cluster
+
+include scripts/checks.mk
+include tools/equivalence.mk
+include flow/dfe_cluster/targets.mk
+
+# continuous integration: function, the tile's flow through global placement with its checks, early sign-off
+.PHONY: ci ci-function ci-lane-flow ci-early
+ci: ci-function ci-lane-flow ci-early
+
+ci-function: mutants-lane mutants-cluster
+
+ci-lane-flow: place-lane
+	$(MAKE) fpcheck LEVEL=dfe_lane
+	$(MAKE) fpcheck-bad
+	$(MAKE) eq-lane
+	$(MAKE) xcheck LEVEL=dfe_lane
+	$(MAKE) xcheck-bad
+	$(MAKE) scan-sim LEVEL=dfe_lane
+	$(MAKE) scan-sim-bad
+
+ci-early: early-lane early-cluster

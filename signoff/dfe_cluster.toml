@@ -6,6 +6,12 @@ synth = "build/dfe_cluster/synth/dfe_cluster.v"
 def = "build/dfe_cluster/final/dfe_cluster.def"
 gds = "build/dfe_cluster/final/dfe_cluster.gds"
 
+# the tile's views are written from its layout database, one corner a session
+[[macro]]
+name = "dfe_lane"
+lef = "build/abstract_lane/dfe_lane.lef"
+lib = { slow = "build/abstract_lane/dfe_lane_ss.lib", typical = "build/abstract_lane/dfe_lane_tt.lib", fast = "build/abstract_lane/dfe_lane_ff.lib" }
+
 [[macro]]
 name = "fakeram7_256x32"
 model = ["tb/models/fakeram7_256x32.sv"]
