@@ -40,6 +40,9 @@ read_rtl -top $top {*}$boxes {*}$sources
 read_sdc -read_dir /opt/signoff $sdc
 set_clock_gating -cells ICGx2_ASAP7_75t_L -min_bits 4
 
+# aim short of the period: layout adds scan flops, wires and 5% derates that the estimate only guesses
+set_layout_estimate -figures [list aim [expr {[info exists ::env(SYNTH_AIM)] ? $::env(SYNTH_AIM) : 0.85}]]
+
 synthesize -stages $out_dir/stages
 write_hints $out_dir/hints
 write_netlist $out_dir/$top.v
