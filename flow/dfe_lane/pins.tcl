@@ -34,7 +34,7 @@ set south_pitch [expr {($core_right - $core_left) / [llength $south]}]
 set index 0
 foreach name $south {
     set x [expr {$core_left + ($index + 0.5) * $south_pitch}]
-    if {$index % 2 == 0 && $name ne "clk"} {
+    if {$index % 2 == 0 && $name ni {clk ffe_valid}} {
         place_pin -pin_name $name -layer M3 -location [list [on_track $x 0.009 0.036] 0] -force_to_die_boundary
     } else {
         place_pin -pin_name $name -layer M5 -location [list [on_track $x 0.012 0.048] 0] -force_to_die_boundary
