@@ -4,6 +4,7 @@ export FLOW_HOME
 SYNTH_THREADS ?= 4
 LAYOUT_THREADS ?= 4
 PLACE_THREADS ?= 8
+ROUTE_THREADS ?= 8
 
 export LAYOUT_HOOKS := $(CURDIR)/tools/layout_hooks.tcl
 
