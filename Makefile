@@ -3,7 +3,7 @@ include tools/tools.mk
 LANE := $(MAKE) -f flow/common/flow.mk DESIGN_CONFIG=flow/dfe_lane/config.mk
 SIGNOFF_CORES ?= 4
 
-.PHONY: all synth-lane floorplan-lane place-lane images-lane early-lane
+.PHONY: all synth-lane floorplan-lane place-lane cts-lane route-lane final-lane images-lane early-lane
 all: place-lane
 
 synth-lane:
@@ -12,6 +12,12 @@ floorplan-lane:
 	$(LANE) floorplan
 place-lane:
 	$(LANE) place
+cts-lane:
+	$(LANE) cts
+route-lane:
+	$(LANE) route
+final-lane:
+	$(LANE) final
 images-lane:
 	$(LANE) images
 
@@ -19,10 +25,10 @@ images-lane:
 early-lane: place-lane
 	signoff run signoff/dfe_lane.toml -j $(SIGNOFF_CORES) --early build/dfe_lane/layout/3_place.def --out build/flow_early_lane
 
-# constraints of the top on its synthesized netlist, tiles as black boxes
+# constraints of the placed top, whose scan chains are stitched, with the tile's views
 .PHONY: early-cluster
-early-cluster: synth-cluster
-	signoff run signoff/dfe_cluster.toml -j $(SIGNOFF_CORES) --early build/dfe_cluster/synth/dfe_cluster.v --out build/flow_early_cluster
+early-cluster: place-cluster
+	signoff run signoff/dfe_cluster.toml -j $(SIGNOFF_CORES) --early build/dfe_cluster/layout/3_place.def --out build/flow_early_cluster
 
 # function of both levels: lock, design description and testbench
 .PHONY: bench-lane bench-cluster mutants-lane mutants-cluster

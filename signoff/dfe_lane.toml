@@ -3,20 +3,18 @@ design = "designs/dfe_lane.json"
 
 [files]
 synth = "build/dfe_lane/synth/dfe_lane.v"
-def = "build/dfe_lane/final/dfe_lane.def"
-gds = "build/dfe_lane/final/dfe_lane.gds"
+def = "build/dfe_lane/layout/6_final.def"
+gds = "build/dfe_lane/layout/6_final.gds"
 
 # tile budgets at its pins, derived from the top's port budgets in the specification
 [[timing.port]]
 name = "fec_*"
-modes = ["func"]
 output_ns = [0.0, 0.66]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
 
 [[timing.port]]
 name = "*"
-modes = ["func"]
 input_ns = [0.0, 0.6]
 output_ns = [0.0, 0.6]
 driver = "BUFx2_ASAP7_75t_R"
