@@ -14,6 +14,7 @@
             "rtl/lane/lane_event_counter.sv",
             "rtl/lane/lane_lms.sv",
             "rtl/lane/dfe_lane.sv",
+            "rtl/top/cluster_config_pkg.sv",
             "rtl/top/cluster_apb_bridge.sv",
             "rtl/top/cluster_bus_master.sv",
             "rtl/top/cluster_west.sv",

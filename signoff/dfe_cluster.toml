@@ -6,6 +6,15 @@ synth = "build/dfe_cluster/synth/dfe_cluster.v"
 def = "build/dfe_cluster/final/dfe_cluster.def"
 gds = "build/dfe_cluster/final/dfe_cluster.gds"
 
+# ports that the locked budgets leave out (clocks, resets, scan) and every port in shift, where the
+# budgets keep their func values against the 10 ns period
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.48]
+output_ns = [0.0, 0.54]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
 # the tile's views are written from its layout database, one corner a session
 [[macro]]
 name = "dfe_lane"

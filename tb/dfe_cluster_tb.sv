@@ -2,7 +2,8 @@ module dfe_cluster_tb;
 
   import cluster_model_pkg::*;
 
-  localparam int LANES = 16;
+  localparam int LANES = cluster_config_pkg::LANES;
+  localparam int FAR_LANE = LANES - 1;
 
   typedef enum int {
     RULE_PASS,
@@ -231,6 +232,10 @@ module dfe_cluster_tb;
   int pair_next_choice[LANES];
   int hist_expect[LANES][256];
 
+  // workload histogram: which cycles are counted depends on the phase, so both parities are kept
+  bit hist_tally = 0;
+  int hist_parity[LANES][2][256];
+
   // figures
   bit measuring = 0;
   int measured_cycles = 0;
@@ -332,6 +337,8 @@ module dfe_cluster_tb;
       last_beat_cycle[lane] = cycle;
     if (valid && lane == 0 && latency_applied < 0 && latency_cycles < 0)
       latency_applied = cycle;
+    if (hist_tally && valid)
+      hist_parity[lane][cycle & 1][bin_of(data[8*shadow_hist_ctrl[lane][5:0] +: 8])]++;
     ffe_data[512*lane +: 512] = data;
     ffe_valid[lane] = valid;
   endfunction
@@ -656,12 +663,12 @@ module dfe_cluster_tb;
   endtask
 
   // an access that the bridge must refuse by itself, with one wait state
-  task automatic expect_bridge_error(logic [15:0] address, logic write);
+  task automatic expect_bridge_error(logic [15:0] address, logic write, logic [31:0] write_data = 32'hFFFF_FFFF);
     logic [31:0] data;
     logic error;
     int waits;
     bit aborted;
-    apb_transfer(address, write, 32'hFFFF_FFFF, 4'hF, data, error, waits, aborted);
+    apb_transfer(address, write, write_data, 4'hF, data, error, waits, aborted);
     if (aborted || !error)
       fail($sformatf("%s of 0x%04h answered %s, expected SLVERR", write ? "write" : "read", address,
                      aborted ? "nothing" : "OKAY"));
@@ -779,10 +786,31 @@ module dfe_cluster_tb;
 
   task automatic run_workload();
     int window;
+    int first;
+    int second;
+    logic [31:0] counts[2];
+    bit match[2];
+
+    // postcursor ISI strong enough that every lane misses some speculations
     for (int lane = 0; lane < LANES; lane++) begin
       data_kind[lane] = DATA_PAM4;
-      write_reg(lane, REG_CTRL, CTRL_LANE_EN | (32'(2 + lane % 4) << 4));
+      pam4_isi[lane] = 14 + lane % 2;
+      pam4_precursor[lane] = 2 + lane % 3;
+      write_reg(lane, REG_CTRL, CTRL_LANE_EN | (32'(3 + lane % 3) << 4));
     end
+
+    // every engine counts its own sample of the sustained traffic, from cleared bins
+    for (int lane = 0; lane < LANES; lane++)
+      write_reg(lane, REG_HIST_CTRL, HIST_CTRL_ENABLE | 32'((7 * lane + 3) % SAMPLES));
+    for (int lane = 0; lane < LANES; lane++)
+      write_reg(lane, REG_COMMAND, COMMAND_HIST_CLEAR);
+    wait_hist_clear(FAR_LANE);
+    for (int lane = 0; lane < LANES; lane++)
+      for (int bin = 0; bin < 256; bin++) begin
+        hist_parity[lane][0][bin] = 0;
+        hist_parity[lane][1][bin] = 0;
+      end
+    hist_tally = 1;
 
     for (int lane = 0; lane < LANES; lane++)
       traffic[lane] = TRAFFIC_FULL;
@@ -793,8 +821,50 @@ module dfe_cluster_tb;
     window = measured_cycles;
 
     quiesce_all();
-    for (int lane = 0; lane < LANES; lane += 5)
+
+    // an event clear on every lane, a second burst counted from zero, then adaptation frozen
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (models[lane].events == 0)
+        fail($sformatf("bench: lane %0d had no speculation misses to clear", lane));
+      write_reg(lane, REG_COMMAND, COMMAND_EVENT_CLEAR);
+    end
+    for (int lane = 0; lane < LANES; lane++)
+      traffic[lane] = TRAFFIC_FULL;
+    clk_cycles(200);
+    quiesce_all();
+    for (int lane = 0; lane < LANES; lane++)
+      if (models[lane].events == 0)
+        fail($sformatf("bench: lane %0d had no speculation misses after the clear", lane));
+    hist_tally = 0;
+    for (int lane = 0; lane < LANES; lane++)
+      write_reg(lane, REG_CTRL, shadow_ctrl[lane] | CTRL_LMS_FREEZE);
+    for (int lane = 0; lane < LANES; lane++)
       check_status(lane);
+
+    // the two fullest bins of each lane must both match the beats of one parity
+    for (int lane = 0; lane < LANES; lane++) begin
+      first = 0;
+      second = 1;
+      for (int bin = 1; bin < 256; bin++) begin
+        if (hist_parity[lane][0][bin] + hist_parity[lane][1][bin]
+            > hist_parity[lane][0][first] + hist_parity[lane][1][first]) begin
+          second = first;
+          first = bin;
+        end else if (bin != first && hist_parity[lane][0][bin] + hist_parity[lane][1][bin]
+                     > hist_parity[lane][0][second] + hist_parity[lane][1][second]) begin
+          second = bin;
+        end
+      end
+      read_reg(lane, bin_offset(first), counts[0]);
+      read_reg(lane, bin_offset(second), counts[1]);
+      for (int parity = 0; parity < 2; parity++)
+        match[parity] = counts[0] == 32'(hist_parity[lane][parity][first])
+                        && counts[1] == 32'(hist_parity[lane][parity][second]);
+      if (!match[0] && !match[1])
+        fail($sformatf("lane %0d: bins %0d and %0d counted %0d and %0d, expected %0d and %0d or %0d and %0d", lane,
+                       first, second, counts[0], counts[1], hist_parity[lane][0][first],
+                       hist_parity[lane][0][second], hist_parity[lane][1][first], hist_parity[lane][1][second]));
+    end
 
     $display("FIGURE symbols_per_lane_cycle %0d", 64 * measured_beats / (window * LANES));
     $display("FIGURE symbols_per_cycle %0d", 64 * measured_beats / window);
@@ -814,6 +884,24 @@ module dfe_cluster_tb;
     expect_reg(lane, offset);
   endtask
 
+  // Lane fields from LANES to 15 name no lane. Writes carry values that would stop, load or clear a lane
+  // that took them by mistake, so the traffic checker and the read-back that follows would see it.
+  task automatic missing_lane_test(int field);
+    logic [11:0] offsets[12];
+    logic [31:0] data;
+    offsets = '{REG_CTRL, REG_COMMAND, REG_COEF_LOAD, REG_THR_LOAD, REG_COEF_STATUS, REG_THR_STATUS, REG_EVENTS,
+                REG_HIST_CTRL, REG_LANE_STATUS, bin_offset(0), bin_offset(255), bin_offset(1 + random_below(254))};
+    foreach (offsets[r]) begin
+      case (offsets[r])
+        REG_CTRL: data = 32'h0000_0070;
+        REG_COMMAND: data = COMMAND_COEF_LOAD | COMMAND_EVENT_CLEAR | COMMAND_HIST_CLEAR;
+        default: data = 32'hFFFF_FFFF;
+      endcase
+      expect_bridge_error(lane_address(field, offsets[r]), 1'b0);
+      expect_bridge_error(lane_address(field, offsets[r]), 1'b1, data);
+    end
+  endtask
+
   task automatic run_registers();
     int detail[3];
     logic [31:0] data;
@@ -822,7 +910,7 @@ module dfe_cluster_tb;
     logic [11:0] unmapped[10];
     logic [11:0] read_only[4];
 
-    detail = '{0, 2, 15};
+    detail = '{0, 2, FAR_LANE};
     all_registers = '{REG_CTRL, REG_COMMAND, REG_COEF_LOAD, REG_THR_LOAD, REG_COEF_STATUS, REG_THR_STATUS,
                       REG_EVENTS, REG_HIST_CTRL, REG_LANE_STATUS};
     unmapped = '{12'h024, 12'h028, 12'h0FC, 12'h100, 12'h3FC, 12'h800, 12'h804, 12'hBFC, 12'hC00, 12'hFFC};
@@ -838,10 +926,10 @@ module dfe_cluster_tb;
     // reset values, all of lane 0 and the loaded or status ones of the far lane
     foreach (all_registers[r])
       expect_reg(0, all_registers[r]);
-    expect_reg(15, REG_CTRL);
-    expect_reg(15, REG_THR_LOAD);
-    expect_reg(15, REG_THR_STATUS);
-    expect_reg(15, REG_LANE_STATUS);
+    expect_reg(FAR_LANE, REG_CTRL);
+    expect_reg(FAR_LANE, REG_THR_LOAD);
+    expect_reg(FAR_LANE, REG_THR_STATUS);
+    expect_reg(FAR_LANE, REG_LANE_STATUS);
 
     // every lane decodes its own window
     for (int lane = 0; lane < LANES; lane++)
@@ -855,17 +943,17 @@ module dfe_cluster_tb;
     write_reg(0, REG_CTRL, CTRL_RESET);
     set_rule(0, RULE_PASS);
     rw_register_test(2, REG_COEF_LOAD);
-    rw_register_test(15, REG_THR_LOAD);
+    rw_register_test(FAR_LANE, REG_THR_LOAD);
     rw_register_test(2, REG_HIST_CTRL);
     write_reg(2, REG_HIST_CTRL, HIST_CTRL_RESET);
 
     // COMMAND reads 0, a zero write does nothing, a load takes the load registers
-    write_reg(15, REG_COMMAND, 32'h0);
-    expect_reg(15, REG_COEF_STATUS);
-    write_reg(15, REG_COMMAND, COMMAND_COEF_LOAD | COMMAND_EVENT_CLEAR);
-    expect_reg(15, REG_COMMAND);
-    expect_reg(15, REG_COEF_STATUS);
-    expect_reg(15, REG_THR_STATUS);
+    write_reg(FAR_LANE, REG_COMMAND, 32'h0);
+    expect_reg(FAR_LANE, REG_COEF_STATUS);
+    write_reg(FAR_LANE, REG_COMMAND, COMMAND_COEF_LOAD | COMMAND_EVENT_CLEAR);
+    expect_reg(FAR_LANE, REG_COMMAND);
+    expect_reg(FAR_LANE, REG_COEF_STATUS);
+    expect_reg(FAR_LANE, REG_THR_STATUS);
 
     // bins take byte strobes too
     write_reg(2, REG_HIST_BIN + 12'd28, 32'h1234_5678);
@@ -878,17 +966,19 @@ module dfe_cluster_tb;
       logic error;
       int waits;
       bit aborted;
-      apb_transfer(lane_address(15, read_only[r]), 1'b1, 32'hFFFF_FFFF, 4'hF, data, error, waits, aborted);
+      apb_transfer(lane_address(FAR_LANE, read_only[r]), 1'b1, 32'hFFFF_FFFF, 4'hF, data, error, waits, aborted);
       if (aborted || !error)
-        fail($sformatf("lane 15 %s: write answered OKAY, expected SLVERR", register_name(read_only[r])));
-      expect_reg(15, read_only[r]);
+        fail($sformatf("lane %0d %s: write answered OKAY, expected SLVERR", FAR_LANE, register_name(read_only[r])));
+      expect_reg(FAR_LANE, read_only[r]);
     end
 
-    // With LANES = 16 every lane field is a lane, so only the offset windows are unmapped.
+    // unmapped offsets, and every register and bin of the lane fields past the last lane
     write_reg(2, REG_HIST_BIN, 32'h0000_0011);
     write_reg(2, REG_HIST_BIN + 12'h3FC, 32'h0000_0022);
     foreach (unmapped[r])
       expect_bridge_error(lane_address(2, unmapped[r]), 1'b1);
+    for (int field = LANES; field < 16; field++)
+      missing_lane_test(field);
     for (int k = 0; k < 4; k++) begin
       offset = (k % 2 == 0) ? 12'h024 + 12'(4 * random_below(247)) : 12'h800 + 12'(4 * random_below(512));
       expect_bridge_error(lane_address(random_below(LANES), offset), k >= 2);
@@ -896,6 +986,11 @@ module dfe_cluster_tb;
     foreach (all_registers[r])
       if (all_registers[r] != REG_EVENTS && all_registers[r] != REG_LANE_STATUS)
         expect_reg(2, all_registers[r]);
+    for (int field = LANES; field < 16; field++) begin
+      expect_reg(field - 8, REG_COEF_LOAD);
+      expect_reg(field - 8, REG_THR_LOAD);
+      expect_reg(field - 8, REG_HIST_CTRL);
+    end
     expect_value(2, REG_HIST_BIN, 32'h0000_0011);
     expect_value(2, REG_HIST_BIN + 12'h3FC, 32'h0000_0022);
 
@@ -977,7 +1072,7 @@ module dfe_cluster_tb;
     int sent;
 
     lane_a = 2 + seed % 3;
-    lane_b = 13 - seed % 3;
+    lane_b = FAR_LANE - seed % 3;
     for (int lane = 0; lane < LANES; lane++) begin
       data_kind[lane] = DATA_UNIFORM;
       traffic[lane] = TRAFFIC_FULL;
@@ -1181,7 +1276,7 @@ module dfe_cluster_tb;
       fail("write during a main reset (asserted in the setup phase) was not answered with SLVERR");
     wait_bridge_ready();
     fork
-      apb_transfer(lane_address(12, REG_COEF_LOAD), 1'b1, 32'h0000_4455, 4'hF, data, error, waits, aborted);
+      apb_transfer(lane_address(FAR_LANE, REG_COEF_LOAD), 1'b1, 32'h0000_4455, 4'hF, data, error, waits, aborted);
       begin
         wait (bus_phase == BUS_ACCESS);
         repeat (2) @(posedge clk);
@@ -1194,7 +1289,7 @@ module dfe_cluster_tb;
 
     // main registers are back at reset, the tile coefficients too, the bins are kept
     expect_reg(9, REG_THR_LOAD);
-    expect_reg(12, REG_COEF_LOAD);
+    expect_reg(FAR_LANE, REG_COEF_LOAD);
     expect_reg(4, REG_COEF_LOAD);
     expect_reg(4, REG_COEF_STATUS);
     expect_reg(4, REG_THR_STATUS);
@@ -1235,8 +1330,8 @@ module dfe_cluster_tb;
 
   task automatic run_lanes_off();
     int toggled[3];
-    int dr5_lane;
-    int dr3_lanes[2];
+    int stopped_lane;
+    int reset_lanes[2];
 
     for (int lane = 0; lane < LANES; lane++) begin
       data_kind[lane] = (lane % 3 == 0) ? DATA_UNIFORM : DATA_PAM4;
@@ -1244,7 +1339,7 @@ module dfe_cluster_tb;
     end
 
     // lane enable off and on during traffic
-    toggled = '{0, 8 + seed % 4, 15};
+    toggled = '{0, LANES / 2 + seed % 4, FAR_LANE};
     foreach (toggled[k]) begin
       set_lane_enable(toggled[k], 0);
       expect_reg(toggled[k], REG_LANE_STATUS);
@@ -1254,48 +1349,53 @@ module dfe_cluster_tb;
     end
 
     // a disabled lane takes a coefficient load and an event clear, and uses them once enabled
-    dr5_lane = 3;
-    load_coefficients(dr5_lane, 32'h0000_0A18, 32'h0030_04D4);
-    traffic[dr5_lane] = TRAFFIC_FULL;
+    stopped_lane = 3;
+    load_coefficients(stopped_lane, 32'h0000_0A18, 32'h0030_04D4);
+    traffic[stopped_lane] = TRAFFIC_FULL;
     clk_cycles(100);
-    set_lane_enable(dr5_lane, 0);
-    expect_reg(dr5_lane, REG_EVENTS);
-    write_reg(dr5_lane, REG_COEF_LOAD, 32'h0000_F60C);
-    write_reg(dr5_lane, REG_THR_LOAD, 32'h0026_FCCE);
-    write_reg(dr5_lane, REG_COMMAND, COMMAND_COEF_LOAD | COMMAND_EVENT_CLEAR);
-    expect_reg(dr5_lane, REG_COEF_STATUS);
-    expect_reg(dr5_lane, REG_THR_STATUS);
-    expect_reg(dr5_lane, REG_EVENTS);
-    expect_reg(dr5_lane, REG_LANE_STATUS);
-    set_lane_enable(dr5_lane, 1);
+    set_lane_enable(stopped_lane, 0);
+    expect_reg(stopped_lane, REG_EVENTS);
+    write_reg(stopped_lane, REG_COEF_LOAD, 32'h0000_F60C);
+    write_reg(stopped_lane, REG_THR_LOAD, 32'h0026_FCCE);
+    write_reg(stopped_lane, REG_COMMAND, COMMAND_COEF_LOAD | COMMAND_EVENT_CLEAR);
+    expect_reg(stopped_lane, REG_COEF_STATUS);
+    expect_reg(stopped_lane, REG_THR_STATUS);
+    expect_reg(stopped_lane, REG_EVENTS);
+    expect_reg(stopped_lane, REG_LANE_STATUS);
+    set_lane_enable(stopped_lane, 1);
     clk_cycles(100);
-    quiesce(dr5_lane);
-    check_status(dr5_lane);
-    traffic[dr5_lane] = TRAFFIC_FULL;
+    quiesce(stopped_lane);
+    check_status(stopped_lane);
+    traffic[stopped_lane] = TRAFFIC_FULL;
 
-    // a main reset reaches lanes whose clock is stopped
-    dr3_lanes = '{10, 12};
-    foreach (dr3_lanes[k]) begin
-      load_coefficients(dr3_lanes[k], 32'h0000_0616, 32'h0036_00C6);
-      traffic[dr3_lanes[k]] = TRAFFIC_FULL;
+    // idle with every lane stopped, then a main reset after which every lane must take beats again
+    reset_lanes = '{FAR_LANE - 2, FAR_LANE};
+    foreach (reset_lanes[k]) begin
+      load_coefficients(reset_lanes[k], 32'h0000_0616, 32'h0036_00C6);
+      traffic[reset_lanes[k]] = TRAFFIC_FULL;
     end
     clk_cycles(100);
-    foreach (dr3_lanes[k])
-      set_lane_enable(dr3_lanes[k], 0);
+    for (int lane = 0; lane < LANES; lane++)
+      set_lane_enable(lane, 0);
+    for (int lane = 0; lane < LANES; lane++)
+      traffic[lane] = TRAFFIC_OFF;
+    for (int lane = 0; lane < LANES; lane++)
+      expect_reg(lane, REG_LANE_STATUS);
     pulse_main_reset(8);
     wait_bridge_ready();
-    foreach (dr3_lanes[k]) begin
-      expect_reg(dr3_lanes[k], REG_LANE_STATUS);
-      expect_reg(dr3_lanes[k], REG_CTRL);
-      expect_reg(dr3_lanes[k], REG_COEF_STATUS);
-      expect_reg(dr3_lanes[k], REG_THR_STATUS);
-      set_lane_enable(dr3_lanes[k], 1);
+    foreach (reset_lanes[k]) begin
+      expect_reg(reset_lanes[k], REG_LANE_STATUS);
+      expect_reg(reset_lanes[k], REG_CTRL);
+      expect_reg(reset_lanes[k], REG_COEF_STATUS);
+      expect_reg(reset_lanes[k], REG_THR_STATUS);
     end
+    for (int lane = 0; lane < LANES; lane++)
+      traffic[lane] = TRAFFIC_FULL;
     clk_cycles(100);
-    foreach (dr3_lanes[k])
-      quiesce(dr3_lanes[k]);
-    foreach (dr3_lanes[k])
-      expect_reg(dr3_lanes[k], REG_EVENTS);
+    foreach (reset_lanes[k])
+      quiesce(reset_lanes[k]);
+    foreach (reset_lanes[k])
+      expect_reg(reset_lanes[k], REG_EVENTS);
   endtask
 
   initial begin

@@ -112,9 +112,9 @@ module cluster_lane_slice #(
   assign register_error = !mapped || (bus_write && read_only);
   assign register_write = register_access && bus_write && !register_error;
 
-  function automatic logic byte_written(input logic [9:0] offset, input logic [1:0] index);
-    return register_write && bus_offset == offset && bus_strb[index];
-  endfunction
+  logic [3:0] byte_write;
+
+  assign byte_write = register_write ? bus_strb : 4'b0000;
 
   logic unused_wdata;
 
@@ -123,7 +123,7 @@ module cluster_lane_slice #(
   // configuration registers
   logic next_lane_en;
 
-  assign next_lane_en = byte_written(CTRL, 0) ? bus_wdata[0] : lane_en;
+  assign next_lane_en = (bus_offset == CTRL && byte_write[0]) ? bus_wdata[0] : lane_en;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -137,17 +137,17 @@ module cluster_lane_slice #(
       hist_en        <= 1'b0;
     end else begin
       lane_en <= next_lane_en;
-      if (byte_written(CTRL, 0)) begin
+      if (bus_offset == CTRL && byte_write[0]) begin
         cfg_lms_freeze <= bus_wdata[1];
         cfg_lms_step   <= bus_wdata[6:4];
       end
-      if (byte_written(COEF_LOAD, 0)) cfg_h1 <= bus_wdata[7:0];
-      if (byte_written(COEF_LOAD, 1)) cfg_pre <= bus_wdata[15:8];
-      if (byte_written(THR_LOAD, 0)) cfg_thr[7:0] <= bus_wdata[7:0];
-      if (byte_written(THR_LOAD, 1)) cfg_thr[15:8] <= bus_wdata[15:8];
-      if (byte_written(THR_LOAD, 2)) cfg_thr[23:16] <= bus_wdata[23:16];
-      if (byte_written(HIST_CTRL, 0)) hist_index <= bus_wdata[5:0];
-      if (byte_written(HIST_CTRL, 1)) hist_en <= bus_wdata[8];
+      if (bus_offset == COEF_LOAD && byte_write[0]) cfg_h1 <= bus_wdata[7:0];
+      if (bus_offset == COEF_LOAD && byte_write[1]) cfg_pre <= bus_wdata[15:8];
+      if (bus_offset == THR_LOAD && byte_write[0]) cfg_thr[7:0] <= bus_wdata[7:0];
+      if (bus_offset == THR_LOAD && byte_write[1]) cfg_thr[15:8] <= bus_wdata[15:8];
+      if (bus_offset == THR_LOAD && byte_write[2]) cfg_thr[23:16] <= bus_wdata[23:16];
+      if (bus_offset == HIST_CTRL && byte_write[0]) hist_index <= bus_wdata[5:0];
+      if (bus_offset == HIST_CTRL && byte_write[1]) hist_en <= bus_wdata[8];
     end
   end
 
@@ -158,9 +158,9 @@ module cluster_lane_slice #(
       cfg_event_clear <= 1'b0;
       clear_start     <= 1'b0;
     end else begin
-      cfg_coef_load   <= byte_written(COMMAND, 0) && bus_wdata[0];
-      cfg_event_clear <= byte_written(COMMAND, 0) && bus_wdata[1];
-      clear_start     <= byte_written(COMMAND, 0) && bus_wdata[2];
+      cfg_coef_load   <= (bus_offset == COMMAND && byte_write[0]) && bus_wdata[0];
+      cfg_event_clear <= (bus_offset == COMMAND && byte_write[0]) && bus_wdata[1];
+      clear_start     <= (bus_offset == COMMAND && byte_write[0]) && bus_wdata[2];
     end
   end
 

@@ -1,5 +1,5 @@
 module dfe_cluster #(
-  parameter int LANES = 16
+  parameter int LANES = cluster_config_pkg::LANES
 ) (
   input  logic                   clk,
   input  logic                   rst_n,
