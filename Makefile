@@ -45,13 +45,16 @@ include scripts/checks.mk
 include tools/equivalence.mk
 include flow/dfe_cluster/targets.mk
 
-# continuous integration: function, the tile's flow through global placement with its checks, early sign-off
-.PHONY: ci ci-function ci-lane-flow ci-early
-ci: ci-function ci-lane-flow ci-early
+# continuous integration: function, the tile's flow through global placement with its checks, early sign-off;
+# the tile is placed first, since the top's rules take the tile's views from the stages that exist when read
+.PHONY: ci ci-function ci-lane-checks ci-early
+ci:
+	$(MAKE) place-lane
+	$(MAKE) -j 4 ci-function ci-lane-checks ci-early
 
 ci-function: mutants-lane mutants-cluster
 
-ci-lane-flow: place-lane
+ci-lane-checks:
 	$(MAKE) fpcheck LEVEL=dfe_lane
 	$(MAKE) fpcheck-bad
 	$(MAKE) eq-lane
