@@ -32,7 +32,6 @@ report_clock_tree grt
 
 # detailed route
 detailed_route -output_drc $::env(REPORTS)/5_route_drc.rpt -verbose 1
-run_hook after_detailed_route
 
 # fill every gap in the rows, taps stay; each flavour has its own fillers to match the implant beside it
 filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
