@@ -161,7 +161,9 @@ at 100 MHz, and ``scan_en`` must be 0 in mission mode.
      - ``pclk``
      - the APB bridge
 
-Chain lengths are pending the first synthesis. The SRAMs are not on any chain.
+The tile's chain holds its 4,071 flops. Chain j of the top holds lane j's strip flops and
+then the tile's chain, between 4,300 and 4,450 flops, and chain LANES holds the 95 ``pclk``
+flops, as counted by ``make scan-sim`` on the placed top. The SRAMs are not on any chain.
 
 Idle
 ====

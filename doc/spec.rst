@@ -12,8 +12,8 @@ symbols per lane per cycle, which is 53.125 GBd per lane at 830.08 MHz.
 
 The top, ``dfe_cluster``, places LANES tiles in one row. It adds an APB4 register port
 on a separate clock, a register bus to all lanes, a clock enable for each lane,
-and one histogram engine with a 256 x 32 SRAM for each lane. LANES is 16 by default and
-may be set from 12 to 16 (see `Size at first synthesis`_).
+and one histogram engine with a 256 x 32 SRAM for each lane. LANES is 13, set after the
+first synthesis within the allowed 12 to 16 (see `Size at first synthesis`_).
 
 Each tile is a reduced-branch speculative DFE. A tentative slicer names the two likeliest
 levels of each previous symbol, and a two-branch loop resolves all 64 samples within one
@@ -545,8 +545,9 @@ The tile outline is set from the first synthesis::
 
 The 300 um^2 covers port buffers, hold buffers and tap cells. The outline is about twice
 as tall as wide, with a width that is a multiple of 0.144 um and a height that is a
-multiple of 0.27 um (one row). With the planned 4,000 um^2 of cells the rule gives about
-7,400 um^2, or about 60.9 x 121.8 um.
+multiple of 0.27 um (one row). The first synthesis gave 4,623 um^2 with scan flops, so
+the rule gives a core of 8,489 um^2, drawn as 65.232 x 130.140 um inside a die of
+66.096 x 131.220 um.
 
 The top places each copy at an x that is a multiple of 0.144 um and a y that is a
 multiple of 2.16 um. The tile's pins are on M3, M4 and M5 tracks, with pitches of
@@ -587,8 +588,9 @@ the straps are its supply pins.
 Top outline
 -----------
 
-The top's size follows from the tile's LEF. It is about 40 + 69 x LANES um wide and
-175 um tall, which is about 1,144 x 175 um at 16 lanes.
+The top's size follows from the tile's LEF. It is about 40 + 76 x LANES um wide and
+187 um tall, which is 1,030.608 x 187.380 um at 13 lanes, with the tiles at a pitch of
+76.032 um and channels of 9.936 um.
 
 .. list-table:: Top regions
    :header-rows: 1
@@ -689,28 +691,29 @@ Size at first synthesis
      - At first synthesis
    * - tile standard cells
      - about 32,000
-     - pending first synthesis
+     - 31,251 synthesized, 33,575 placed
    * - tile flops
      - about 4,500
-     - pending first synthesis
+     - 4,071
    * - tile cell area with scan flops
      - about 4,000 um^2
-     - pending first synthesis
+     - 4,623 um^2
    * - tile outline
      - about 60.9 x 121.8 um
-     - pending first synthesis
+     - 66.096 x 131.220 um
    * - top's own cells
      - about 17,000
-     - pending first synthesis
-   * - port buffers
-     - 765 a tile, about 10,300 at the top with 16 lanes
-     - pending first synthesis
+     - 30,403 placed with 13 lanes, port buffers included
    * - placed cells
      - LANES x tile + top
-     - pending first synthesis
+     - 13 x 33,575 + 30,403 = 466,878
    * - LANES
      - 16
-     - pending first synthesis
+     - 13
+
+These figures come from runs L2 and C3 of the run table. With 12 lanes the design would
+place about 431,000 cells, so 13 lanes come nearest 450,000. Cluster throughput is then
+832 symbols per cycle.
 
 Placed cells are LANES times the tile's placed cells plus the top's own, with port
 buffers counted at both levels. After the first synthesis LANES is set, within 12 to 16,

@@ -1,1 +1,9 @@
 run,date,commit,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cells,area_um2,note
+L1,2026-12-19,uncommitted,dfe_lane,global placement,0.000,0.000,-0.008,0,,32671,4759.1,first synthesis at the full period; -47.4 ps before repair
+C1,2026-12-19,uncommitted,dfe_cluster,global placement,-0.643,-6.820,0.018,57 tracks,,36192,147327.0,16 lanes; scan ports failed in func
+L2,2026-12-19,192ae5d,dfe_lane,global placement,0.000,0.000,-0.008,0,,33575,4820.9,synthesis aims at 85% of the period
+E1,2026-12-19,192ae5d,dfe_lane,early sign-off,,,,,,,,sdc failed in shift: budgets entered for func only
+E2,2026-12-19,c41b802,dfe_lane,early sign-off,,,,,,,,PARTIAL: lock placement exceptions constrained sdc pass
+E3,2026-12-19,39cfb20,dfe_cluster,early sign-off,,,,,,,,exceptions failed on the synthesized netlist (unstitched chains)
+E4,2026-12-20,ci,dfe_cluster,early sign-off,,,,,,,,PARTIAL on the placed DEF: all five checks pass
+F2,2026-12-20,uncommitted,dfe_cluster,mutants,,,,,,,,24 of 30 and 20 of 20 caught
