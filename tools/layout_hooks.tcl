@@ -23,8 +23,7 @@ proc hook_check_routing {} {
     close $channel
 }
 
-# laypnr evens out the finished clock trees, gated branches and block insertion delays included,
-# without touching cells under dont_touch
+# laypnr evens out the finished clock trees, gated branches and the tiles' insertion delay included
 proc hook_balance_clock_tree {} {
     repair_clock_tree -no_timing -judge_by skew -max_skew $::clock_skew
 }
