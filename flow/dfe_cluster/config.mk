@@ -5,7 +5,8 @@ RTL_FILES ?= $(shell python3 -c "import json; print(' '.join(json.load(open('des
 # tiles are hardened apart and enter as their abstract views
 export BLACKBOXES := dfe_lane
 export MACROS := fakeram7_256x32
-export LANE_VIEWS := build/abstract_lane
+ABSTRACT ?= build/abstract_lane
+export LANE_VIEWS := $(ABSTRACT)
 
 # outline around the tile row
 export WEST_WIDTH := 40
@@ -23,8 +24,19 @@ export SIGNAL_LAYERS := M2-M7
 export SCAN_COLUMN_WIDTH := 12
 export ROUTING_ADJUSTMENT := 0.25
 
+# clock tree: trunk and tree by hand on the upper layers, the tree builder below each lane root
+export CLOCK_LAYERS := M6-M7
+export CLOCK_SKEW := 25
+export CLOCK_SLEW := 50
+export CLOCK_STRIP_LAG := 10
+export HOLD_MARGIN := 10
+
 # inputs of the layout steps that the common rules do not list
 build/dfe_cluster/layout/2_floorplan.odb: $(LANE_VIEWS)/dfe_lane.lef $(LANE_VIEWS)/dfe_lane_ss.lib \
 	flow/dfe_cluster/setup.tcl flow/dfe_cluster/macros.tcl
 build/dfe_cluster/layout/3_place.odb: $(LANE_VIEWS)/dfe_lane_ss.lib flow/dfe_cluster/setup.tcl \
 	flow/dfe_cluster/scan_stitch.tcl flow/dfe_cluster/areas.tcl
+build/dfe_cluster/layout/4_cts.odb: $(LANE_VIEWS)/dfe_lane_ss.lib $(LANE_VIEWS)/dfe_lane_ff.lib \
+	flow/dfe_cluster/views.tcl flow/dfe_cluster/clock_lanes.tcl
+build/dfe_cluster/layout/5_route.odb: flow/dfe_cluster/views.tcl flow/dfe_cluster/clock_lanes.tcl
+build/dfe_cluster/layout/6_final.odb: flow/dfe_cluster/views.tcl flow/dfe_cluster/clock_lanes.tcl

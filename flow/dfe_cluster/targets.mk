@@ -4,20 +4,33 @@ endif
 
 CLUSTER := $(MAKE) -f flow/common/flow.mk DESIGN_CONFIG=flow/dfe_cluster/config.mk
 CLUSTER_OUT := build/dfe_cluster
-ABSTRACT := build/abstract_lane
+ABSTRACT ?= build/abstract_lane
 
-# the tile's views come from its latest layout stage
-LANE_STAGE ?= $(if $(wildcard build/dfe_lane/layout/3_place.odb),3_place,2_floorplan)
+# the tile's views come from its latest layout stage, timed through its tree once it has one and on
+# its extracted wires once it is routed
+LANE_STAGE ?= $(firstword $(foreach stage,6_final 3_place,$(if $(wildcard build/dfe_lane/layout/$(stage).odb),$(stage))) 2_floorplan)
 LANE_DB := build/dfe_lane/layout/$(LANE_STAGE).odb
+LANE_TREE := $(if $(filter 4_% 5_% 6_%,$(LANE_STAGE)),1,0)
+LANE_SPEF := $(wildcard build/dfe_lane/layout/$(LANE_STAGE).spef)
+LANE_GDS := build/dfe_lane/layout/6_final.gds
 LANE_VIEWS := $(ABSTRACT)/dfe_lane.lef $(foreach corner,ss tt ff,$(ABSTRACT)/dfe_lane_$(corner).lib)
 
-.PHONY: synth-cluster floorplan-cluster place-cluster images-cluster abstract-lane
+.PHONY: synth-cluster floorplan-cluster place-cluster cts-cluster route-cluster final-cluster images-cluster \
+	abstract-lane
 synth-cluster:
 	$(CLUSTER) synth
 floorplan-cluster: $(LANE_VIEWS)
 	$(CLUSTER) floorplan
 place-cluster: $(LANE_VIEWS)
 	$(CLUSTER) place
+cts-cluster: $(LANE_VIEWS)
+	$(CLUSTER) cts
+route-cluster: $(LANE_VIEWS)
+	$(CLUSTER) route
+final-cluster: $(LANE_VIEWS)
+	$(CLUSTER) $(CLUSTER_OUT)/layout/6_final.odb
+	$(MAKE) $(CLUSTER_OUT)/final/dfe_cluster.gds $(CLUSTER_OUT)/final/power_sources.toml \
+		$(CLUSTER_OUT)/reports/final_shift_corners.rpt $(CLUSTER_OUT)/images/6_final.png
 images-cluster: $(CLUSTER_OUT)/images/2_floorplan.png $(CLUSTER_OUT)/images/3_place.png
 abstract-lane: $(LANE_VIEWS)
 
@@ -26,12 +39,33 @@ $(ABSTRACT)/dfe_lane.lef: $(LANE_DB) flow/abstract/lef.tcl
 	BLOCK_DB=$< OUTPUT=$@ $(call layout,flow/abstract/lef.tcl,$(ABSTRACT)/logs/lef.log,$(LAYOUT_THREADS))
 
 # one session for each corner
-$(ABSTRACT)/dfe_lane_%.lib: $(LANE_DB) constraints/dfe_lane.sdc flow/abstract/liberty.tcl
+$(ABSTRACT)/dfe_lane_%.lib: $(LANE_DB) $(LANE_SPEF) constraints/dfe_lane.sdc flow/dfe_cluster/lane_views.tcl
 	mkdir -p $(ABSTRACT)/logs
 	CORNER=$(subst ss,SS,$(subst tt,TT,$(subst ff,FF,$*))) BLOCK_DB=$< BLOCK_SDC=constraints/dfe_lane.sdc OUTPUT=$@ \
-		$(call layout,flow/abstract/liberty.tcl,$(ABSTRACT)/logs/liberty_$*.log,$(LAYOUT_THREADS))
+		BLOCK_TREE=$(LANE_TREE) BLOCK_SPEF="$(LANE_SPEF)" \
+		$(call layout,flow/dfe_cluster/lane_views.tcl,$(ABSTRACT)/logs/liberty_$*.log,$(LAYOUT_THREADS))
 
+# the routed top is drawn with its wires, the earlier stages without
 $(CLUSTER_OUT)/images/%.png: $(CLUSTER_OUT)/layout/%.odb flow/dfe_cluster/image.tcl
 	mkdir -p $(@D)
 	QT_QPA_PLATFORM=offscreen LANE_VIEWS=$(ABSTRACT) IMAGE_DEF=$(CLUSTER_OUT)/layout/$*.def IMAGE_PNG=$(abspath $@) \
-		openroad -no_init -no_splash -exit flow/dfe_cluster/image.tcl > $(CLUSTER_OUT)/logs/$*_image.log 2>&1
+		IMAGE_WIRES=$(if $(filter 5_% 6_%,$*),1,0) \
+		openroad -no_init -no_splash -gui -exit flow/dfe_cluster/image.tcl > $(CLUSTER_OUT)/logs/$*_image.log 2>&1
+
+$(CLUSTER_OUT)/reports/final_shift_corners.rpt: $(CLUSTER_OUT)/layout/6_final.odb flow/dfe_cluster/shift_timing.tcl \
+		flow/dfe_cluster/views.tcl flow/common/final_report.tcl
+	RESULTS=$(CLUSTER_OUT)/layout REPORTS=$(CLUSTER_OUT)/reports SDC=constraints/dfe_cluster.sdc LANE_VIEWS=$(ABSTRACT) \
+		$(call layout,flow/dfe_cluster/shift_timing.tcl,$(CLUSTER_OUT)/logs/6_final_shift.log,$(ROUTE_THREADS))
+
+# feed points of the supply bumps for the sign-off's drop analysis, as lines of its [power] table
+$(CLUSTER_OUT)/final/power_sources.toml: $(CLUSTER_OUT)/layout/6_final.odb flow/dfe_cluster/power_sources.py
+	mkdir -p $(@D)
+	python3 flow/dfe_cluster/power_sources.py $(CLUSTER_OUT)/layout/6_final.def $@
+
+# the routed top with the tiles' own layout, for the sign-off, whose DEF sits beside it
+$(CLUSTER_OUT)/final/dfe_cluster.gds: $(CLUSTER_OUT)/layout/6_final.odb flow/dfe_cluster/gds.py $(LANE_GDS)
+	mkdir -p $(@D)
+	cp $(CLUSTER_OUT)/layout/6_final.def $(@D)/dfe_cluster.def
+	klayout -zz -r flow/dfe_cluster/gds.py -rd platform=$(FLOW_HOME)/platforms/asap7 -rd design=dfe_cluster \
+		-rd def=$(@D)/dfe_cluster.def -rd tile_lef=$(ABSTRACT)/dfe_lane.lef -rd tile_gds=$(LANE_GDS) -rd out=$@ \
+		> $(CLUSTER_OUT)/logs/6_final_gds.log 2>&1 || { tail -20 $(CLUSTER_OUT)/logs/6_final_gds.log; rm -f $@; exit 1; }
