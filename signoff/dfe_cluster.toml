@@ -1,4 +1,4 @@
-include = "signoff/dfe_cluster.limits.toml"
+include = ["signoff/dfe_cluster.limits.toml", "signoff/dfe_cluster.sources.toml"]
 design = "designs/dfe_cluster.json"
 
 [files]
@@ -20,6 +20,7 @@ load_ff = 4.0
 name = "dfe_lane"
 lef = "build/abstract_lane/dfe_lane.lef"
 lib = { slow = "build/abstract_lane/dfe_lane_ss.lib", typical = "build/abstract_lane/dfe_lane_tt.lib", fast = "build/abstract_lane/dfe_lane_ff.lib" }
+gds = "build/dfe_lane/layout/6_final.gds"
 
 [[macro]]
 name = "fakeram7_256x32"
@@ -40,3 +41,8 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after global placement"
+
+# the supply bumps' feed points are generated from the routed top and committed for review
+[[rebuilt]]
+committed = "signoff/dfe_cluster.sources.toml"
+built = "build/dfe_cluster/final/power_sources.toml"
