@@ -64,3 +64,27 @@ ci-lane-checks:
 	$(MAKE) scan-sim-bad
 
 ci-early: early-lane early-cluster
+
+# sign-off of both levels from a clean checkout: layouts to GDS, the sign-off command on the tile and
+# then the top (whose levels check reads the tile's run), and the project's own scripts
+.PHONY: signoff signoff-lane signoff-cluster own-checks
+signoff:
+	$(MAKE) final-lane
+	$(MAKE) final-cluster
+	$(MAKE) signoff-lane
+	$(MAKE) signoff-cluster
+	$(MAKE) own-checks
+
+signoff-lane:
+	signoff run signoff/dfe_lane.toml -j 8
+
+signoff-cluster:
+	signoff run signoff/dfe_cluster.toml -j 8
+
+own-checks:
+	$(MAKE) fpcheck LEVEL=dfe_lane
+	$(MAKE) fpcheck LEVEL=dfe_cluster
+	$(MAKE) xcheck LEVEL=dfe_lane
+	$(MAKE) xcheck LEVEL=dfe_cluster
+	$(MAKE) scan-sim LEVEL=dfe_lane CHECKS_STAGE=6_final CHECKS_OUT=build/checks_final
+	$(MAKE) scan-sim LEVEL=dfe_cluster CHECKS_STAGE=6_final CHECKS_OUT=build/checks_final

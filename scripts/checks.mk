@@ -4,6 +4,8 @@ endif
 
 LEVEL ?= dfe_lane
 CHECKS_OUT := build/checks
+# the layout stage whose netlist the scan flush reads
+CHECKS_STAGE ?= 3_place
 CHECKS := $(CHECKS_OUT)/$(LEVEL)
 OPENROAD_BATCH := openroad -no_init -no_splash -exit
 CHECKS_CELL_MODELS := $(filter-out %/dff.v,$(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/*.v))
@@ -93,7 +95,7 @@ xcheck-bad: $(CHECKS_OUT)/cells/cells.f
 	$(call expect_fail,$(CHECKS_OUT)/dfe_lane/bad/xcheck.log,^X on fec_valid)
 
 # shift through every chain of the stitched netlist, written from the placed design
-$(CHECKS_OUT)/%/scan/chains.f $(CHECKS_OUT)/%/scan/netlist.v: build/%/layout/3_place.def scripts/scan_export.tcl scripts/scan_trace.tcl
+$(CHECKS_OUT)/%/scan/chains.f $(CHECKS_OUT)/%/scan/netlist.v: build/%/layout/$(CHECKS_STAGE).def scripts/scan_export.tcl scripts/scan_trace.tcl
 	mkdir -p $(@D)
 	PLACED_DEF=$< CHAINS_FILE=$(@D)/chains.f NETLIST_OUT=$(@D)/netlist.v \
 		MACRO_LEFS="$(if $(filter dfe_cluster,$*),$(CHECKS_TILE_LEF) $(CHECKS_SRAM_LEF))" \
