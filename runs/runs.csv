@@ -7,3 +7,7 @@ E2,2026-12-19,c41b802,dfe_lane,early sign-off,,,,,,,,PARTIAL: lock placement exc
 E3,2026-12-19,39cfb20,dfe_cluster,early sign-off,,,,,,,,exceptions failed on the synthesized netlist (unstitched chains)
 E4,2026-12-20,ci,dfe_cluster,early sign-off,,,,,,,,PARTIAL on the placed DEF: all five checks pass
 F2,2026-12-20,uncommitted,dfe_cluster,mutants,,,,,,,,24 of 30 and 20 of 20 caught
+C3,2026-12-19,39cfb20,dfe_cluster,global placement,0.000,0.000,0.017,,,30403,121347.2,13 lanes; 466878 placed cells with 13 tiles
+L4,2026-12-20,bc436ad,dfe_lane,final (routed; extracted),0.046,0.000,0.013,0,0,35233,4983.1,hold at FF; 556 input buffers and 1278 hold cells
+C4,2026-12-20,564b91d,dfe_cluster,final (routed; extracted),0.144,0.000,0.004,0,0,32984,121409.2,hold at FF; skew with tile latency 151.5 ps at SS
+S1,2026-12-20,564b91d,dfe_lane,whole sign-off,0.055,0.000,0.013,,0,31251,4983.1,27 checks pass; record missing
