@@ -30,16 +30,16 @@ early-lane: place-lane
 early-cluster: place-cluster
 	signoff run signoff/dfe_cluster.toml -j $(SIGNOFF_CORES) --early build/dfe_cluster/layout/3_place.def --out build/flow_early_cluster
 
-# function of both levels: lock, design description and testbench
-.PHONY: bench-lane bench-cluster mutants-lane mutants-cluster
+# function of both levels: lock, design description, testbench, coverage and mutants
+.PHONY: bench-lane bench-cluster function-lane function-cluster
 bench-lane:
-	signoff run signoff/dfe_lane.toml -j $(SIGNOFF_CORES) --only lock,design,bench --out build/function_lane
+	signoff run signoff/dfe_lane.toml -j $(SIGNOFF_CORES) --only lock,design,bench --out build/bench_run_lane
 bench-cluster:
-	signoff run signoff/dfe_cluster.toml -j $(SIGNOFF_CORES) --only lock,design,bench --out build/function_cluster
-mutants-lane:
-	signoff run signoff/dfe_lane.toml -j $(SIGNOFF_CORES) --only lock,design,bench,mutants --out build/mutants_lane
-mutants-cluster:
-	signoff run signoff/dfe_cluster.toml -j $(SIGNOFF_CORES) --only lock,design,bench,mutants --out build/mutants_cluster
+	signoff run signoff/dfe_cluster.toml -j $(SIGNOFF_CORES) --only lock,design,bench --out build/bench_run_cluster
+function-lane:
+	signoff run signoff/dfe_lane.toml -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out build/function_lane
+function-cluster:
+	signoff run signoff/dfe_cluster.toml -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out build/function_cluster
 
 include scripts/checks.mk
 include tools/equivalence.mk
@@ -52,7 +52,7 @@ ci:
 	$(MAKE) place-lane
 	$(MAKE) -j 4 ci-function ci-lane-checks ci-early
 
-ci-function: mutants-lane mutants-cluster
+ci-function: function-lane function-cluster
 
 ci-lane-checks:
 	$(MAKE) fpcheck LEVEL=dfe_lane
