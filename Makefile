@@ -42,6 +42,7 @@ function-cluster:
 	signoff run signoff/dfe_cluster.toml -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out build/function_cluster
 
 include scripts/checks.mk
+include scripts/signoff.mk
 include tools/equivalence.mk
 include flow/dfe_cluster/targets.mk
 
@@ -81,10 +82,13 @@ signoff-lane:
 signoff-cluster:
 	signoff run signoff/dfe_cluster.toml -j 8
 
+# every script runs even after one fails; the target fails if any did
 own-checks:
-	$(MAKE) fpcheck LEVEL=dfe_lane
-	$(MAKE) fpcheck LEVEL=dfe_cluster
-	$(MAKE) xcheck LEVEL=dfe_lane
-	$(MAKE) xcheck LEVEL=dfe_cluster
-	$(MAKE) scan-sim LEVEL=dfe_lane CHECKS_STAGE=6_final CHECKS_OUT=build/checks_final
-	$(MAKE) scan-sim LEVEL=dfe_cluster CHECKS_STAGE=6_final CHECKS_OUT=build/checks_final
+	status=0; \
+	for check in "fpcheck LEVEL=dfe_lane" "fpcheck LEVEL=dfe_cluster" "xcheck LEVEL=dfe_lane" "xcheck LEVEL=dfe_cluster" \
+		"scan-sim LEVEL=dfe_lane CHECKS_STAGE=6_final CHECKS_OUT=build/checks_final" \
+		"scan-sim LEVEL=dfe_cluster CHECKS_STAGE=6_final CHECKS_OUT=build/checks_final" \
+		flat-timing slvt-share idle-power; do \
+		$(MAKE) $$check || { echo "own check failed: $$check"; status=1; }; \
+	done; \
+	exit $$status
