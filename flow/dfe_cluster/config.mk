@@ -28,8 +28,8 @@ export ROUTING_ADJUSTMENT := 0.25
 export CLOCK_LAYERS := M6-M7
 export CLOCK_SKEW := 25
 export CLOCK_SLEW := 50
-export CLOCK_STRIP_LAG := 10
-export HOLD_MARGIN := 10
+export CLOCK_STRIP_LAG := 0
+export HOLD_MARGIN := 20
 
 # inputs of the layout steps that the common rules do not list
 build/dfe_cluster/layout/2_floorplan.odb: $(LANE_VIEWS)/dfe_lane.lef $(LANE_VIEWS)/dfe_lane_ss.lib \
