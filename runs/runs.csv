@@ -11,3 +11,7 @@ C3,2026-12-19,39cfb20,dfe_cluster,global placement,0.000,0.000,0.017,,,30403,121
 L4,2026-12-20,bc436ad,dfe_lane,final (routed; extracted),0.046,0.000,0.013,0,0,35233,4983.1,hold at FF; 556 input buffers and 1278 hold cells
 C4,2026-12-20,564b91d,dfe_cluster,final (routed; extracted),0.144,0.000,0.004,0,0,32984,121409.2,hold at FF; skew with tile latency 151.5 ps at SS
 S1,2026-12-20,564b91d,dfe_lane,whole sign-off,0.055,0.000,0.013,,0,31251,4983.1,27 checks pass; record missing
+S2,2026-12-20,67c0c07,dfe_lane,whole sign-off,0.055,0.000,0.013,,0,31251,4983.1,SIGNOFF PASS dfe_lane; recorded
+S3a,2026-12-20,d3883a1,both,flat timing,0.046,0.000,-0.0014,,,,,skew 101.6 ps at SS; hold miss at FF on sample inputs
+C5,2026-12-20,67c0c07,dfe_cluster,final (routed; extracted),,0.000,,0,0,40345,121846.1,hold margin 20 ps and no strip lag
+S3b,2026-12-20,67c0c07,both,flat timing,0.046,0.000,0.0086,,,,,skew 100.9 ps at SS (limit 100); hold passes
