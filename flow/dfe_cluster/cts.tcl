@@ -77,8 +77,9 @@ proc new_buffer {master name x y} {
     lappend ::placed_by_hand $inst
     return $inst
 }
+# a net keeps apart from its driver's name, since a netlist may not give one name to a cell and a wire
 proc new_net {name} {
-    set net [odb::dbNet_create [ord::get_db_block] $name]
+    set net [odb::dbNet_create [ord::get_db_block] ${name}_wire]
     $net setSigType CLOCK
     lappend ::nets_by_hand $net
     return $net
