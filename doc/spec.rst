@@ -798,9 +798,17 @@ and has a watchdog. The cluster testbench runs ``pclk`` at 5.0 ns.
    * - ``make fpcheck``
      - Placed utilization, keep-outs, pin sides, macro orientation, tile origins on the
        0.144 um and 2.16 um grids, routing layers, chains and clock gate test enables.
-   * - SLVT share
+   * - ``make slvt-share``
      - SLVT cells at most 28% of the cells, at each level.
-   * - idle ratio
+   * - ``make idle-power``
      - Standard-cell power at TT in idle over that in the workload, at most 15%.
 
 ``make signoff`` runs the sign-off command at both levels and all of these checks.
+
+RTL freeze
+==========
+
+The RTL of both levels is frozen at commit 39cfb20, after the first routed layouts, the
+tile's sign-off, flat timing and the idle-power measurement called for no RTL change. A
+later RTL change needs a reason from a report, a review or a failing test, and comes with
+its record in ``runs/``.
