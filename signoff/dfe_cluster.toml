@@ -46,3 +46,8 @@ reason = "scan chains are stitched after global placement"
 [[rebuilt]]
 committed = "signoff/dfe_cluster.sources.toml"
 built = "build/dfe_cluster/final/power_sources.toml"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]", "apb_pprot"]
+reason = "registers are whole words and protection is not decoded, as the specification's APB section states"
