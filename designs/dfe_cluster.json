@@ -30,6 +30,7 @@
   "bench": {"top": "dfe_cluster_tb", "files": ["model/cluster_model_pkg.sv", "tb/dfe_cluster_tb.sv"], "inc": [],
             "data": [], "seconds": 20,
             "plusargs": ["+test=workload", "+test=registers", "+test=coefficients", "+test=coefficients +seed=2",
+                         "+test=speculation",
                          "+test=histogram", "+test=resets", "+test=lanes_off", "+test=lanes_off +seed=2"]},
   "spec": "doc/spec.rst",
   "model": null,

@@ -767,11 +767,17 @@ and has a watchdog. The cluster testbench runs ``pclk`` at 5.0 ns.
    * - Run
      - Content
    * - ``workload``
-     - All lanes at full rate. Prints ``FIGURE symbols_per_cycle`` as well as the lane
-       figures.
+     - All lanes at full rate with adaptation on and every histogram counting. Prints
+       ``FIGURE symbols_per_cycle`` as well as the lane figures.
    * - ``registers``
-     - The reset value, access and strobes of each field in each lane window, and each
-       error response with its timing.
+     - The reset value, access and strobes of each field in each lane window, each error
+       response with its timing, and every access to lane fields 13 to 15.
+   * - ``coefficients``
+     - Coefficients loaded through the registers and read back, with the symbols checked
+       against the loaded values.
+   * - ``speculation``
+     - Fixed beats that carry the last symbol across every prefix span and put samples on
+       pair boundaries at every position, with the event counts read back.
    * - ``histogram``
      - Counting, saturation from a preset bin, bin accesses against updates, and
        accesses during a clear.

@@ -16,3 +16,4 @@ S3a,2026-12-20,d3883a1,both,flat timing,0.046,0.000,-0.0014,,,,,skew 101.6 ps at
 C5,2026-12-20,67c0c07,dfe_cluster,final (routed; extracted),,0.000,,0,0,40345,121846.1,hold margin 20 ps and no strip lag
 S3b,2026-12-20,67c0c07,both,flat timing,0.046,0.000,0.0086,,,,,skew 100.9 ps at SS (limit 100); hold passes
 S4,2026-12-20,67c0c07,both,idle power and SLVT share,,,,,,,,idle ratio 2.27% at TT; SLVT 1.23% of cells
+F3,2026-12-20,uncommitted,dfe_cluster,mutants,,,,,,,,27 of 30 and 17 of 20 caught; coverage 99.75% lines 98.82% branches

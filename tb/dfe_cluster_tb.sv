@@ -17,7 +17,8 @@ module dfe_cluster_tb;
     TRAFFIC_OFF,
     TRAFFIC_FULL,
     TRAFFIC_BURSTY,
-    TRAFFIC_PAIRS
+    TRAFFIC_PAIRS,
+    TRAFFIC_PATTERN
   } traffic_t;
 
   typedef enum int {
@@ -232,6 +233,10 @@ module dfe_cluster_tb;
   int pair_next_choice[LANES];
   int hist_expect[LANES][256];
 
+  // fixed beats, the same on every lane
+  logic [511:0] pattern[$];
+  int pattern_next[LANES];
+
   // workload histogram: which cycles are counted depends on the phase, so both parities are kept
   bit hist_tally = 0;
   int hist_parity[LANES][2][256];
@@ -322,6 +327,13 @@ module dfe_cluster_tb;
             pairs_sent[lane]++;
             if (pair_counting[lane])
               hist_expect[lane][bin_of(pair_value[lane])]++;
+          end
+        end
+        TRAFFIC_PATTERN: begin
+          valid = pattern_next[lane] < pattern.size();
+          if (valid) begin
+            data = pattern[pattern_next[lane]];
+            pattern_next[lane]++;
           end
         end
         default: valid = 1'b0;
@@ -796,7 +808,7 @@ module dfe_cluster_tb;
       data_kind[lane] = DATA_PAM4;
       pam4_isi[lane] = 14 + lane % 2;
       pam4_precursor[lane] = 2 + lane % 3;
-      write_reg(lane, REG_CTRL, CTRL_LANE_EN | (32'(3 + lane % 3) << 4));
+      write_reg(lane, REG_CTRL, CTRL_LANE_EN | (32'(4 + lane % 3) << 4));
     end
 
     // every engine counts its own sample of the sustained traffic, from cleared bins
@@ -1053,6 +1065,49 @@ module dfe_cluster_tb;
       quiesce(adapt[k]);
     foreach (adapt[k])
       check_status(adapt[k]);
+  endtask
+
+  // Speculation corners for h1 = 20, pre = 10 and thresholds -52, 0, 48. Samples at 0 make the loop
+  // alternate between -1 and +1, so the last symbol of the previous beat decides every later branch.
+  task automatic run_speculation();
+    logic [511:0] beat;
+
+    // the last symbol carried through the prefix span of each sample, up to a pair that it leaves
+    for (int hinge = 1; hinge < SAMPLES; hinge++) begin
+      pattern.push_back({SAMPLES{8'd120}});
+      beat = '0;
+      beat[7:0] = 8'd30;
+      if (hinge < SAMPLES - 1)
+        beat[8*(hinge+1) +: 8] = 8'd60;
+      pattern.push_back(beat);
+    end
+    pattern.push_back({SAMPLES{8'd120}});
+
+    // a sample on the lower pair boundary at +1 (-16) and just below it, in every place of the beat
+    for (int place = 1; place < SAMPLES - 1; place++)
+      for (int below = 0; below < 2; below++) begin
+        beat = '0;
+        beat[8*(place-1) +: 8] = 8'h80;
+        beat[8*place +: 8] = below ? 8'hEF : 8'hF0;
+        pattern.push_back(beat);
+      end
+
+    for (int lane = 0; lane < LANES; lane++) begin
+      write_reg(lane, REG_COEF_LOAD, 32'h0000_0A14);
+      write_reg(lane, REG_THR_LOAD, 32'h0030_00CC);
+      write_reg(lane, REG_COMMAND, COMMAND_COEF_LOAD);
+    end
+    for (int lane = 0; lane < LANES; lane++) begin
+      pattern_next[lane] = 0;
+      traffic[lane] = TRAFFIC_PATTERN;
+    end
+    while (pattern_next[FAR_LANE] < pattern.size())
+      @(posedge clk);
+    quiesce_all();
+    for (int lane = 0; lane < LANES; lane++)
+      expect_reg(lane, REG_EVENTS);
+    expect_reg(FAR_LANE, REG_COEF_STATUS);
+    expect_reg(FAR_LANE, REG_THR_STATUS);
   endtask
 
   task automatic run_histogram();
@@ -1430,6 +1485,7 @@ module dfe_cluster_tb;
       pair_choice_count[lane] = 0;
       pair_in_order[lane] = 0;
       pair_next_choice[lane] = 0;
+      pattern_next[lane] = 0;
       for (int k = 0; k < 8; k++) begin
         beat_data[lane][k] = '0;
         beat_valid[lane][k] = 0;
@@ -1451,6 +1507,7 @@ module dfe_cluster_tb;
       "workload": run_workload();
       "registers": run_registers();
       "coefficients": run_coefficients();
+      "speculation": run_speculation();
       "histogram": run_histogram();
       "resets": run_resets();
       "lanes_off": run_lanes_off();
