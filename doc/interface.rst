@@ -473,7 +473,9 @@ nothing. The reset values of the status registers are those of the tile after re
      - ``draining``
      - RO
      - 0
-     - 1 during the 8 cycles between clearing ``lane_en`` and the clock stop.
+     - 1 during the 8 cycles between clearing ``lane_en`` and the clock stop. A read
+       that follows the clearing write reaches the slice at least 11 cycles later, so
+       software sees 0; the bit serves scan and debug views of the slice.
    * - ``HIST_BIN[b]``
      - 31:0
      - count
