@@ -475,7 +475,7 @@ nothing. The reset values of the status registers are those of the tile after re
      - 0
      - 1 during the 8 cycles between clearing ``lane_en`` and the clock stop. A read
        that follows the clearing write reaches the slice at least 11 cycles later, so
-       software sees 0; the bit serves scan and debug views of the slice.
+       software that disables a lane and then reads this register sees 0.
    * - ``HIST_BIN[b]``
      - 31:0
      - count
