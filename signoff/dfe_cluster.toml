@@ -51,3 +51,36 @@ built = "build/dfe_cluster/final/power_sources.toml"
 what = "unread_input"
 names = ["apb_paddr[0]", "apb_paddr[1]", "apb_pprot"]
 reason = "registers are whole words and protection is not decoded, as the specification's APB section states"
+
+# clock and reset crossings of the west block
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_west.u_main_reset_sync.stage1"]
+reason = "the main reset enters only its two-flop synchronizer in clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["presetn"]
+to = ["u_west.u_apb_reset_sync.stage1"]
+reason = "the APB reset enters only its two-flop synchronizer in pclk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_west.u_bridge.request"]
+reason = "the four-phase request is held until acknowledged and enters a two-flop synchronizer in clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_west.u_bus_master.acknowledge", "u_west.u_bus_master.busy", "u_west.main_reset"]
+reason = "acknowledge, busy and the main domain's reset level each enter a two-flop synchronizer in pclk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_west.u_bridge.request_lane", "u_west.u_bridge.request_offset", "u_west.u_bridge.request_strb", "u_west.u_bridge.request_wdata", "u_west.u_bridge.request_write"]
+reason = "the payload is loaded before the request rises and held until the acknowledge; the main side takes it on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_west.u_bus_master.answer_error", "u_west.u_bus_master.answer_rdata"]
+reason = "the answer is loaded before the acknowledge rises and held until the request falls; the bridge takes it on the synchronized acknowledge"

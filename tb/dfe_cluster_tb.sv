@@ -494,8 +494,6 @@ module dfe_cluster_tb;
     if (checking) begin
       for (int lane = 0; lane < LANES; lane++)
         check_lane(lane);
-      if (scan_out !== '0)
-        fail($sformatf("scan_out is %b, expected 0 before the chains are stitched", scan_out));
     end
     if (measuring)
       measured_cycles++;

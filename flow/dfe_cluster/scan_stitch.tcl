@@ -67,8 +67,10 @@ proc nearest_lane {inst} {
     return $best
 }
 
-# chain j runs through lane j's strip flops and then tile j, and the pclk flops form the last chain.
-# The west block's clk flops and every synchronizer lead their chain, so that none ends on a first stage.
+# chain j runs through tile j and then lane j's strip flops, and the pclk flops form the last chain.
+# The tile's scan input stays on the chain's port, as in the rtl, so that equivalence finds the tile's
+# inputs unchanged. The west block's clk flops and every synchronizer lead the strip part of their chain,
+# so that none ends on a first stage.
 for {set chain 0} {$chain <= $lanes} {incr chain} {
     dict set members $chain {lead {} body {}}
 }
@@ -126,25 +128,21 @@ dict for {chain parts} $members {
     set flops [concat [snake [dict get $parts lead]] [snake [dict get $parts body]]]
     set scan_in [[$block findBTerm "scan_in\[$chain\]"] getNet]
     set scan_out [free_port "scan_out\[$chain\]"]
+    set chain_in $scan_in
     if {$chain < $lanes} {
         set tile [dict get $tiles $chain]
-        set tile_in [$tile findITerm scan_in]
         set tile_out [$tile findITerm scan_out]
-        $tile_in disconnect
-        $tile_in connect [stitch $scan_in $flops]
-        set old [$tile_out getNet]
-        $tile_out disconnect
-        if {$old ne "NULL" && [llength [$old getITerms]] == 0 && [llength [$old getBTerms]] == 0} {
-            odb::dbNet_destroy $old
+        set chain_in [$tile_out getNet]
+        if {$chain_in eq "NULL"} {
+            set chain_in [odb::dbNet_create $block "scan_tile_out_$chain"]
+            $tile_out connect $chain_in
         }
-        $tile_out connect $scan_out
-    } else {
-        set driver [odb::dbInst_create $block [$db findMaster BUFx2_ASAP7_75t_R] scan_out_driver_$chain]
-        [$driver findITerm A] connect [stitch $scan_in $flops]
-        [$driver findITerm Y] connect $scan_out
-        $driver setLocation {*}[[lindex $flops end] getLocation]
-        $driver setPlacementStatus PLACED
     }
+    set driver [odb::dbInst_create $block [$db findMaster BUFx2_ASAP7_75t_R] scan_out_driver_$chain]
+    [$driver findITerm A] connect [stitch $chain_in $flops]
+    [$driver findITerm Y] connect $scan_out
+    $driver setLocation {*}[[lindex $flops end] getLocation]
+    $driver setPlacementStatus PLACED
     lappend lengths [llength $flops]
 }
 puts "scan: [expr {$lanes + 1}] chains, top flops in each: $lengths"
