@@ -68,7 +68,8 @@ reason = "the APB reset enters only its two-flop synchronizer in pclk"
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_west.u_bridge.request"]
-reason = "the four-phase request is held until acknowledged and enters a two-flop synchronizer in clk"
+gated_by = ["u_west.main_reset"]
+reason = "the four-phase request is held until acknowledged and enters a two-flop synchronizer in clk, which the main domain's reset clears"
 
 [[crossing]]
 scheme = "synchroniser"
