@@ -30,9 +30,23 @@ run    hold FF (ps)  skew SS (ps)  skew FF (ps) top's cells
 =====  ============  ============  ===========  ==============
 S3a    -1.4          101.6         57.0         32,984
 S3b    +8.6          100.9         60.2         40,345
+S3c    +12.1         90.4          48.4         40,325
 =====  ============  ============  ===========  ==============
 
 The 20 ps hold margin cost about 7,400 hold cells at the top. The remaining skew lies inside
 the strips: the histogram engine's gated branch spreads over about 140 ps of late arrival in
 lane 0's strip, which the tree builder does not balance against the free branch. The item
-stands in ``signoff/pending``.
+stood in ``signoff/pending`` until run S3c.
+
+The top was then placed and routed again with each scan chain entering its tile first (run
+C6). Flat timing on that layout passed every session::
+
+    PASS  setup func SS        WNS +46.2 ps
+    PASS  hold func FF         WNS +12.1 ps
+    PASS  skew clk registers   90.4 ps at SS (limit 100 ps), 48.4 ps at FF
+
+The extremes are still histogram-engine registers of the strips (lane 12's sample register
+and lane 8's read-modify-write index). The change of chain order moved the strip flops, and
+the tree builder balanced the gated branch closer to the free one; nothing bounds that
+spread on purpose yet, so the 9.6 ps of margin comes from the placement and not from a
+rule of the flow.

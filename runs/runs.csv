@@ -17,3 +17,5 @@ C5,2026-12-20,67c0c07,dfe_cluster,final (routed; extracted),,0.000,,0,0,40345,12
 S3b,2026-12-20,67c0c07,both,flat timing,0.046,0.000,0.0086,,,,,skew 100.9 ps at SS (limit 100); hold passes
 S4,2026-12-20,67c0c07,both,idle power and SLVT share,,,,,,,,idle ratio 2.27% at TT; SLVT 1.23% of cells
 F3,2026-12-20,uncommitted,dfe_cluster,mutants,,,,,,,,27 of 30 and 17 of 20 caught; coverage 99.75% lines 98.82% branches
+C6,2026-12-20,84871fd,dfe_cluster,final (routed; extracted),,0.000,,0,0,40325,121848.1,scan chains enter their tile first
+S3c,2026-12-20,4ca75ea,both,flat timing,0.046,0.000,0.0121,,,,,skew 90.4 ps at SS and 48.4 ps at FF; all sessions pass
