@@ -85,3 +85,8 @@ reason = "the payload is loaded before the request rises and held until the ackn
 scheme = "qualified"
 from = ["u_west.u_bus_master.answer_error", "u_west.u_bus_master.answer_rdata"]
 reason = "the answer is loaded before the acknowledge rises and held until the request falls; the bridge takes it on the synchronized acknowledge"
+
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+reason = "in func the scan inputs are false paths held by the tester, and scan_en at 0 keeps every first scan flop of a tile on its functional input"
