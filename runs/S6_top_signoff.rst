@@ -17,7 +17,9 @@ Since each chain now enters its tile first, the false-path scan inputs of func r
 tiles' scan pins. They are static in func and are now listed so; a crossings run with the
 entry (commit after 4ca75ea) passed 9 of 9 items.
 
-The DRC deck then ran on 396 windows of the merged GDS, about 10 minutes for each 50 on 8
-cores, which did not end within the session. drc, lvs, ir, power, timing, clocks, routing,
+Later in the run lvs passed 7 of 7 items (2,610 s) and placement 4 of 4 (3,048 s).
+
+The DRC deck ran on 396 windows of the merged GDS, about 10 minutes for each 50 on 8
+cores, which did not end within the session. drc, ir, power, timing, clocks, routing,
 electrical, levels and record of the top were therefore not judged by a whole run. A run of
 the timing and layout groups alone is recorded below.

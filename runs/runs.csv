@@ -19,4 +19,4 @@ S4,2026-12-20,67c0c07,both,idle power and SLVT share,,,,,,,,idle ratio 2.27% at 
 F3,2026-12-20,uncommitted,dfe_cluster,mutants,,,,,,,,27 of 30 and 17 of 20 caught; coverage 99.75% lines 98.82% branches
 C6,2026-12-20,84871fd,dfe_cluster,final (routed; extracted),,0.000,,0,0,40325,121848.1,scan chains enter their tile first
 S3c,2026-12-20,4ca75ea,both,flat timing,0.046,0.000,0.0121,,,,,skew 90.4 ps at SS and 48.4 ps at FF; all sessions pass
-S6,2026-12-20,4ca75ea,dfe_cluster,whole sign-off (not complete),,,,,,,,12 checks pass; crossings fixed after; DRC and later checks not judged in the session
+S6,2026-12-20,4ca75ea,dfe_cluster,whole sign-off (not complete),,,,,,,,14 checks pass incl. lvs; crossings fixed after; DRC and later checks not judged in the session

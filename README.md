@@ -54,7 +54,7 @@ excerpts of the reports are in the run records `runs/S1_tile_signoff.rst`,
 | level | verdict | run |
 |---|---|---|
 | `dfe_lane` | SIGNOFF PASS, 27 checks | S2 |
-| `dfe_cluster` | not complete: 12 checks pass, DRC and the later checks not judged (crossings fixed after the run) | S6 |
+| `dfe_cluster` | not complete: 14 checks pass (lvs and placement among them), DRC and the later checks not judged; crossings fixed after the run | S6 |
 
 The project's own scripts cover what the command does not measure: the scan flush through
 every chain (`make scan-sim`), a four-state reset simulation (`make xcheck`), the floorplan
@@ -89,8 +89,8 @@ floorplans, placement, clock trees, routing and GDS of both levels, the tile's s
 Open:
 
 - The top's whole sign-off run: its DRC deck needs about 80 minutes on 8 cores, and drc,
-  lvs, ir, power, timing, clocks, routing, electrical, levels and record are still to be
-  judged by a whole run (run S6).
+  ir, power, timing, clocks, routing, electrical, levels and record are still to be judged
+  by a whole run (run S6).
 - The skew margin through both levels (9.6 ps) comes from the placement: nothing in the flow
   yet bounds the spread of the histogram engines' gated branches in the strips.
 - The top's FF hold margin inside the tiles is 12 ps in flat timing, and the top carries
