@@ -20,3 +20,4 @@ F3,2026-12-20,uncommitted,dfe_cluster,mutants,,,,,,,,27 of 30 and 17 of 20 caugh
 C6,2026-12-20,84871fd,dfe_cluster,final (routed; extracted),,0.000,,0,0,40325,121848.1,scan chains enter their tile first
 S3c,2026-12-20,4ca75ea,both,flat timing,0.046,0.000,0.0121,,,,,skew 90.4 ps at SS and 48.4 ps at FF; all sessions pass
 S6,2026-12-20,4ca75ea,dfe_cluster,whole sign-off (not complete),,,,,,,,14 checks pass incl. lvs; crossings fixed after; DRC and later checks not judged in the session
+E2,2026-12-20,uncommitted,dfe_lane,ECO stage trial (hold margin 20 ps; setup margin 50 ps),0.034,0.000,0.024,,0,38073,5149.0,1344 hold ends repaired by 2840 cells; 5832 nets rerouted; 0 router markers

@@ -68,5 +68,8 @@ print(f"cells {merged.cells()}, instances {merged_top.child_instances()}")
 if errors:
     sys.exit(f"{errors} cells without layout")
 
-merged.write(out_file)
+# no time stamps, so that the same database always gives the same file
+save_options = pya.SaveLayoutOptions()
+save_options.gds2_write_timestamps = False
+merged.write(out_file, save_options)
 print(f"wrote {out_file}")

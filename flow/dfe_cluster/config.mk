@@ -31,12 +31,15 @@ export CLOCK_SLEW := 50
 export CLOCK_STRIP_LAG := 0
 export HOLD_MARGIN := 20
 
-# inputs of the layout steps that the common rules do not list
-build/dfe_cluster/layout/2_floorplan.odb: $(LANE_VIEWS)/dfe_lane.lef $(LANE_VIEWS)/dfe_lane_ss.lib \
-	flow/dfe_cluster/setup.tcl flow/dfe_cluster/macros.tcl
-build/dfe_cluster/layout/3_place.odb: $(LANE_VIEWS)/dfe_lane_ss.lib flow/dfe_cluster/setup.tcl \
-	flow/dfe_cluster/scan_stitch.tcl flow/dfe_cluster/areas.tcl
-build/dfe_cluster/layout/4_cts.odb: $(LANE_VIEWS)/dfe_lane_ss.lib $(LANE_VIEWS)/dfe_lane_ff.lib \
-	flow/dfe_cluster/views.tcl flow/dfe_cluster/clock_lanes.tcl
-build/dfe_cluster/layout/5_route.odb: flow/dfe_cluster/views.tcl flow/dfe_cluster/clock_lanes.tcl
-build/dfe_cluster/layout/6_final.odb: flow/dfe_cluster/views.tcl flow/dfe_cluster/clock_lanes.tcl
+# sources of the layout steps that the common rules do not list: the tile's views and the top's scripts
+SOURCES_floorplan := $(LANE_VIEWS)/dfe_lane.lef $(LANE_VIEWS)/dfe_lane_ss.lib flow/dfe_cluster/setup.tcl \
+	flow/dfe_cluster/macros.tcl
+SOURCES_place := $(LANE_VIEWS)/dfe_lane_ss.lib flow/dfe_cluster/setup.tcl flow/dfe_cluster/scan_stitch.tcl \
+	flow/dfe_cluster/areas.tcl
+SOURCES_cts := $(LANE_VIEWS)/dfe_lane_ss.lib $(LANE_VIEWS)/dfe_lane_ff.lib flow/dfe_cluster/views.tcl \
+	flow/dfe_cluster/clock_lanes.tcl
+SOURCES_route := $(LANE_VIEWS)/dfe_lane_ss.lib $(LANE_VIEWS)/dfe_lane_ff.lib flow/dfe_cluster/views.tcl \
+	flow/dfe_cluster/clock_lanes.tcl
+SOURCES_eco := $(LANE_VIEWS)/dfe_lane_ss.lib $(LANE_VIEWS)/dfe_lane_ff.lib flow/dfe_cluster/views.tcl
+SOURCES_final := $(LANE_VIEWS)/dfe_lane_ss.lib $(LANE_VIEWS)/dfe_lane_ff.lib flow/dfe_cluster/views.tcl \
+	flow/dfe_cluster/clock_lanes.tcl

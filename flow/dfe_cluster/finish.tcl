@@ -2,7 +2,7 @@ source flow/dfe_cluster/views.tcl
 source flow/dfe_cluster/clock_lanes.tcl
 source flow/common/final_report.tcl
 
-read_db $::env(RESULTS)/5_route.odb
+read_db $::env(RESULTS)/5_3_eco.odb
 set ::clock_tree_built 1
 read_constraints $::env(SDC)
 

@@ -94,5 +94,8 @@ print(f"cells {merged.cells()}, instances {merged_top.child_instances()}, tiles 
 if errors:
     sys.exit(f"{errors} errors in the merge")
 
-merged.write(out_file)
+# no time stamps, so that the same database always gives the same file
+save_options = pya.SaveLayoutOptions()
+save_options.gds2_write_timestamps = False
+merged.write(out_file, save_options)
 print(f"wrote {out_file}")

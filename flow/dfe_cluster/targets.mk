@@ -15,6 +15,20 @@ LANE_SPEF := $(wildcard build/dfe_lane/layout/$(LANE_STAGE).spef)
 LANE_GDS := build/dfe_lane/layout/6_final.gds
 LANE_VIEWS := $(ABSTRACT)/dfe_lane.lef $(foreach corner,ss tt ff,$(ABSTRACT)/dfe_lane_$(corner).lib)
 
+SIGNATURES := build/signatures
+include flow/common/signatures.mk
+SIGNATURE = $(SIGNATURES)/$(1).sha256
+SOURCES_lane_lef := flow/abstract/lef.tcl tools/tools.mk
+VALUES_lane_lef = $(LANE_STAGE)
+SOURCES_lane_liberty := constraints/dfe_lane.sdc flow/dfe_cluster/lane_views.tcl tools/tools.mk $(LANE_SPEF)
+VALUES_lane_liberty = $(LANE_STAGE) $(LANE_TREE)
+SOURCES_cluster_image := flow/dfe_cluster/image.tcl
+SOURCES_cluster_shift := constraints/dfe_cluster.sdc flow/dfe_cluster/shift_timing.tcl flow/dfe_cluster/views.tcl \
+	flow/common/final_report.tcl flow/common/corners.tcl flow/common/cells.tcl flow/common/checks.tcl \
+	flow/common/reports.tcl flow/common/clock_report.tcl tools/layout_hooks.tcl tools/tools.mk
+SOURCES_cluster_sources := flow/dfe_cluster/power_sources.py
+SOURCES_cluster_gds := flow/dfe_cluster/gds.py $(LANE_GDS)
+
 .PHONY: synth-cluster floorplan-cluster place-cluster cts-cluster route-cluster final-cluster images-cluster \
 	abstract-lane
 synth-cluster:
@@ -34,36 +48,35 @@ final-cluster: $(LANE_VIEWS)
 images-cluster: $(CLUSTER_OUT)/images/2_floorplan.png $(CLUSTER_OUT)/images/3_place.png
 abstract-lane: $(LANE_VIEWS)
 
-$(ABSTRACT)/dfe_lane.lef: $(LANE_DB) flow/abstract/lef.tcl
+$(ABSTRACT)/dfe_lane.lef: $(LANE_DB) $(call SIGNATURE,lane_lef)
 	mkdir -p $(ABSTRACT)/logs
 	BLOCK_DB=$< OUTPUT=$@ $(call layout,flow/abstract/lef.tcl,$(ABSTRACT)/logs/lef.log,$(LAYOUT_THREADS))
 
 # one session for each corner
-$(ABSTRACT)/dfe_lane_%.lib: $(LANE_DB) $(LANE_SPEF) constraints/dfe_lane.sdc flow/dfe_cluster/lane_views.tcl
+$(ABSTRACT)/dfe_lane_%.lib: $(LANE_DB) $(call SIGNATURE,lane_liberty)
 	mkdir -p $(ABSTRACT)/logs
 	CORNER=$(subst ss,SS,$(subst tt,TT,$(subst ff,FF,$*))) BLOCK_DB=$< BLOCK_SDC=constraints/dfe_lane.sdc OUTPUT=$@ \
 		BLOCK_TREE=$(LANE_TREE) BLOCK_SPEF="$(LANE_SPEF)" \
 		$(call layout,flow/dfe_cluster/lane_views.tcl,$(ABSTRACT)/logs/liberty_$*.log,$(LAYOUT_THREADS))
 
 # the routed top is drawn with its wires, the earlier stages without
-$(CLUSTER_OUT)/images/%.png: $(CLUSTER_OUT)/layout/%.odb flow/dfe_cluster/image.tcl
+$(CLUSTER_OUT)/images/%.png: $(CLUSTER_OUT)/layout/%.odb $(call SIGNATURE,cluster_image)
 	mkdir -p $(@D)
 	QT_QPA_PLATFORM=offscreen LANE_VIEWS=$(ABSTRACT) IMAGE_DEF=$(CLUSTER_OUT)/layout/$*.def IMAGE_PNG=$(abspath $@) \
 		IMAGE_WIRES=$(if $(filter 5_% 6_%,$*),1,0) \
 		openroad -no_init -no_splash -gui -exit flow/dfe_cluster/image.tcl > $(CLUSTER_OUT)/logs/$*_image.log 2>&1
 
-$(CLUSTER_OUT)/reports/final_shift_corners.rpt: $(CLUSTER_OUT)/layout/6_final.odb flow/dfe_cluster/shift_timing.tcl \
-		flow/dfe_cluster/views.tcl flow/common/final_report.tcl
+$(CLUSTER_OUT)/reports/final_shift_corners.rpt: $(CLUSTER_OUT)/layout/6_final.odb $(call SIGNATURE,cluster_shift)
 	RESULTS=$(CLUSTER_OUT)/layout REPORTS=$(CLUSTER_OUT)/reports SDC=constraints/dfe_cluster.sdc LANE_VIEWS=$(ABSTRACT) \
 		$(call layout,flow/dfe_cluster/shift_timing.tcl,$(CLUSTER_OUT)/logs/6_final_shift.log,$(ROUTE_THREADS))
 
 # feed points of the supply bumps for the sign-off's drop analysis, as lines of its [power] table
-$(CLUSTER_OUT)/final/power_sources.toml: $(CLUSTER_OUT)/layout/6_final.odb flow/dfe_cluster/power_sources.py
+$(CLUSTER_OUT)/final/power_sources.toml: $(CLUSTER_OUT)/layout/6_final.odb $(call SIGNATURE,cluster_sources)
 	mkdir -p $(@D)
 	python3 flow/dfe_cluster/power_sources.py $(CLUSTER_OUT)/layout/6_final.def $@
 
 # the routed top with the tiles' own layout, for the sign-off, whose DEF sits beside it
-$(CLUSTER_OUT)/final/dfe_cluster.gds: $(CLUSTER_OUT)/layout/6_final.odb flow/dfe_cluster/gds.py $(LANE_GDS)
+$(CLUSTER_OUT)/final/dfe_cluster.gds: $(CLUSTER_OUT)/layout/6_final.odb $(call SIGNATURE,cluster_gds)
 	mkdir -p $(@D)
 	cp $(CLUSTER_OUT)/layout/6_final.def $(@D)/dfe_cluster.def
 	klayout -zz -r flow/dfe_cluster/gds.py -rd platform=$(FLOW_HOME)/platforms/asap7 -rd design=dfe_cluster \

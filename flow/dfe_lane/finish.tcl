@@ -4,7 +4,7 @@ source flow/common/reports.tcl
 source flow/common/clock_report.tcl
 source flow/common/final_report.tcl
 
-read_db $::env(RESULTS)/5_route.odb
+read_db $::env(RESULTS)/5_3_eco.odb
 set ::clock_tree_built 1
 read_constraints $::env(SDC)
 
