@@ -67,7 +67,8 @@ ci-lane-checks:
 ci-early: early-lane early-cluster
 
 # sign-off of both levels from a clean checkout: layouts to GDS, the sign-off command on the tile and
-# then the top (whose levels check reads the tile's run), and the project's own scripts
+# then the top (whose levels check reads the tile's run), and the project's own scripts;
+# SIGNOFF_FLAGS=--record writes the runs' figures to runs/signoff.csv
 .PHONY: signoff signoff-lane signoff-cluster own-checks
 signoff:
 	$(MAKE) final-lane
@@ -77,10 +78,10 @@ signoff:
 	$(MAKE) own-checks
 
 signoff-lane:
-	signoff run signoff/dfe_lane.toml -j 8
+	signoff run signoff/dfe_lane.toml -j 8 $(SIGNOFF_FLAGS)
 
 signoff-cluster:
-	signoff run signoff/dfe_cluster.toml -j 8
+	signoff run signoff/dfe_cluster.toml -j 8 $(SIGNOFF_FLAGS)
 
 # every script runs even after one fails; the target fails if any did
 own-checks:
