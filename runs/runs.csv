@@ -21,3 +21,7 @@ C6,2026-12-20,84871fd,dfe_cluster,final (routed; extracted),,0.000,,0,0,40325,12
 S3c,2026-12-20,4ca75ea,both,flat timing,0.046,0.000,0.0121,,,,,skew 90.4 ps at SS and 48.4 ps at FF; all sessions pass
 S6,2026-12-20,4ca75ea,dfe_cluster,whole sign-off (not complete),,,,,,,,14 checks pass incl. lvs; crossings fixed after; DRC and later checks not judged in the session
 E2,2026-12-20,uncommitted,dfe_lane,ECO stage trial (hold margin 20 ps; setup margin 50 ps),0.034,0.000,0.024,,0,38073,5149.0,1344 hold ends repaired by 2840 cells; 5832 nets rerouted; 0 router markers
+S7,2026-12-20,0584c18,dfe_cluster,drc alone; layout and timing groups alone,,,,,,,,drc failed M6.W.2 (1547) and V7.M7.EN.1 (134) in the grid's via stacks; grid placement power slack parasitics electrical corners pass
+S8,2026-12-20,2317126,dfe_lane,whole sign-off,0.055,0.000,0.013,,0,31251,4983.1,SIGNOFF PASS dfe_lane on the rebuilt tile; figures equal S2
+C7,2026-12-20,0d24f7a,dfe_cluster,final (routed; extracted),0.074,0.000,0.018,0,0,39389,121854.7,M6 and M7 straps in the grid; ECO survey finds nothing to repair
+S10,2026-12-20,0d24f7a,both,own scripts (fpcheck xcheck scan-sim flat-timing slvt-share idle-power),0.046,0.000,0.0091,,,,,all pass; skew 92.0 ps at SS and 51.6 ps at FF; SLVT 1.18%; idle 2.28%
