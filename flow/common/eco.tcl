@@ -1,6 +1,6 @@
 # ECO stage on the routed database. The layout is extracted and timed at both corners in each mode;
-# ends below the ECO margins get hold or setup repair, and pins over a slew, capacitance or fanout
-# limit get repair of the limits. Cells that were there keep their places, new and resized cells are
+# ends below the ECO margins get hold or setup repair, pins over a slew, capacitance or fanout
+# limit get repair of the limits, and ports that meet gates directly get a buffer. Cells that were there keep their places, new and resized cells are
 # legalized around them, and only nets whose pins changed are routed again. With nothing to repair,
 # the routed database passes through unchanged.
 #
@@ -37,6 +37,47 @@ proc eco_broken_limits {} {
         + [sta::max_fanout_violation_count]}
 }
 
+# ports whose net meets combinational logic with no buffer between: an input port read by a gate,
+# or an output port driven by one; buffers, inverters, registers, memories and tiles may meet a port
+proc eco_is_buffer {inst} {
+    set master [$inst getMaster]
+    expr {[regexp {^(BUF|HB|INV)} [$master getName]] || [$master isSequential]}
+}
+
+proc eco_bare_ports {} {
+    set bare {}
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        set net [$bterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[[$inst getMaster] isBlock] || [eco_is_buffer $inst]} continue
+            set output [$iterm isOutputSignal]
+            if {([$bterm getIoType] eq "INPUT" && !$output) || ([$bterm getIoType] eq "OUTPUT" && $output)} {
+                lappend bare [$bterm getName]
+                break
+            }
+        }
+    }
+    return $bare
+}
+
+# each bare port gets a buffer beside its pin, between it and the rest of its net
+proc eco_buffer_ports {ports} {
+    set block [ord::get_db_block]
+    set index 0
+    foreach name $ports {
+        set bterm [$block findBTerm $name]
+        set box [$bterm getBBox]
+        set dbu [$block getDbUnitsPerMicron]
+        set location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
+            [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+        insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [[$bterm getNet] getName] -location $location \
+            -buffer_name eco_port_buffer_$index -net_name eco_port_net_$index
+        incr index
+    }
+}
+
 proc eco_worst {delay} {
     set worst {}
     foreach corner {slow fast} {
@@ -67,6 +108,9 @@ proc eco_survey {label} {
     }
     set ::MODE func
     read_constraints $::env(SDC)
+    set bare [eco_bare_ports]
+    incr total [llength $bare]
+    lappend lines [format "%-7s ports that meet a gate with no buffer: %d %s" $label [llength $bare] [lrange $bare 0 9]]
     return [list $total $lines]
 }
 
@@ -186,6 +230,7 @@ proc eco_repair_step {} {
     set_global_routing_layer_adjustment $::env(SIGNAL_LAYERS) $::env(ROUTING_ADJUSTMENT)
     remove_fillers
     global_route -start_incremental
+    eco_buffer_ports [eco_bare_ports]
     # shift first, so that the func constraints, read last, stay for the rest of the session
     foreach mode {shift func} {
         eco_repair_mode $mode
