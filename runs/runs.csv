@@ -25,3 +25,6 @@ S7,2026-12-20,0584c18,dfe_cluster,drc alone; layout and timing groups alone,,,,,
 S8,2026-12-20,2317126,dfe_lane,whole sign-off,0.055,0.000,0.013,,0,31251,4983.1,SIGNOFF PASS dfe_lane on the rebuilt tile; figures equal S2
 C7,2026-12-20,0d24f7a,dfe_cluster,final (routed; extracted),0.074,0.000,0.018,0,0,39389,121854.7,M6 and M7 straps in the grid; ECO survey finds nothing to repair
 S10,2026-12-20,0d24f7a,both,own scripts (fpcheck xcheck scan-sim flat-timing slvt-share idle-power),0.046,0.000,0.0091,,,,,all pass; skew 92.0 ps at SS and 51.6 ps at FF; SLVT 1.18%; idle 2.28%
+C8,2026-12-20,8ea7229,dfe_cluster,ECO stage on C7 (port buffer),0.074,0.000,0.018,0,0,39390,121854.8,one buffer on ffe_valid[12]; 2 nets rerouted; 0 router markers; not yet signed off
+S9,2026-12-20,0d24f7a,dfe_cluster,whole sign-off (not complete),,,,,,39389,121854.7,21 checks pass incl. drc lvs slack power; electrical fails on ffe_valid[12]; stopped in the shift audit with routing ir clocks sdc constrained exceptions levels goals record unreported
+S11,2026-12-20,8ea7229,dfe_cluster,routing ir clocks levels goals alone (C7 layout),,,,,,,,reported nothing before the session's stop
