@@ -28,3 +28,6 @@ S10,2026-12-20,0d24f7a,both,own scripts (fpcheck xcheck scan-sim flat-timing slv
 C8,2026-12-20,8ea7229,dfe_cluster,ECO stage on C7 (port buffer),0.074,0.000,0.018,0,0,39390,121854.8,one buffer on ffe_valid[12]; 2 nets rerouted; 0 router markers; not yet signed off
 S9,2026-12-20,0d24f7a,dfe_cluster,whole sign-off (not complete),,,,,,39389,121854.7,21 checks pass incl. drc lvs slack power; electrical fails on ffe_valid[12]; stopped in the shift audit with routing ir clocks sdc constrained exceptions levels goals record unreported
 S11,2026-12-20,8ea7229,dfe_cluster,routing ir clocks levels goals alone (C7 layout),,,,,,,,reported nothing before the session's stop
+S12,2026-12-20,76a77fb,both,rebuild on an empty build folder; tile whole sign-off,0.0555,0.000,0.0133,0,0,35233,4983.1,SIGNOFF PASS dfe_lane (27 checks); top rebuilt as C8 (ECO buffers ffe_valid[12]); figures equal S8
+S13,2026-12-20,76a77fb,both,own scripts on C8,0.046,0.000,0.0091,,,,,all pass; figures equal S10; 497393 cells in both levels
+S14,2026-12-20,76a77fb,dfe_cluster,whole sign-off of C8 (--record),0.0757,0.000,0.0158,,0,39390,121854.8,28 checks pass; FAIL ir 4.65% VDD and 3.76% VSS (limit 2%) at the tiles' middle rows; FAIL electrical on the stale pending row only
