@@ -77,9 +77,11 @@ $(REPORTS)/final_shift_corners.rpt: $(RESULTS)/6_final.odb $(call SIGNATURE,shif
 	$(call layout,flow/common/shift_timing.tcl,$(LOGS)/6_final_shift.log,$(ROUTE_THREADS))
 
 $(RESULTS)/6_final.gds: $(RESULTS)/6_final.odb $(call SIGNATURE,gds)
+	rm -f $@
 	klayout -zz -r flow/common/gds.py -rd platform=$(FLOW_HOME)/platforms/asap7 -rd design=$(DESIGN) \
 		-rd def=$(RESULTS)/6_final.def -rd out=$@ > $(LOGS)/6_final_gds.log 2>&1 \
 		|| { tail -20 $(LOGS)/6_final_gds.log; exit 1; }
+	test -s $@ || { echo "$@ was not written"; exit 1; }
 
 $(IMAGES)/%.png: $(RESULTS)/%.odb $(call SIGNATURE,image)
 	mkdir -p $(@D)

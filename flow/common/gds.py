@@ -10,6 +10,14 @@ design = globals()["design"]
 def_file = globals()["def"]
 out_file = globals()["out"]
 
+
+def fail(message):
+    # klayout ends with status 0 on sys.exit with a message, so the status is given as a number
+    print(f"ERROR: {message}")
+    sys.stdout.flush()
+    sys.exit(1)
+
+
 # the layer map of the platform's technology file, with the LEF files named in full, because the
 # file's own paths count from the DEF's folder and a missing technology LEF only loses the vias
 technology = pya.Technology()
@@ -25,7 +33,7 @@ layout = pya.Layout()
 layout.read(def_file, options)
 top = layout.cell(design)
 if top is None:
-    sys.exit(f"{def_file} has no cell {design}")
+    fail(f"{def_file} has no cell {design}")
 
 # kit cells
 cell_files = [name for name in sorted(glob.glob(os.path.join(platform, "gds", "asap7sc7p5t_28_*_220121a.gds")))
@@ -66,7 +74,7 @@ if missing:
     print(f"note: cells drawn from the DEF alone: {', '.join(missing[:20])}")
 print(f"cells {merged.cells()}, instances {merged_top.child_instances()}")
 if errors:
-    sys.exit(f"{errors} cells without layout")
+    fail(f"{errors} cells without layout")
 
 # no time stamps, so that the same database always gives the same file
 save_options = pya.SaveLayoutOptions()

@@ -13,6 +13,14 @@ tile_lef = globals()["tile_lef"]
 tile_gds = globals()["tile_gds"]
 out_file = globals()["out"]
 
+
+def fail(message):
+    # klayout ends with status 0 on sys.exit with a message, so the status is given as a number
+    print(f"ERROR: {message}")
+    sys.stdout.flush()
+    sys.exit(1)
+
+
 # the platform ships no layout for its fake memories, so they stay empty cells, as in the stock flow
 empty_allowed = re.compile(r"^fakeram7_")
 
@@ -32,13 +40,19 @@ layout = pya.Layout()
 layout.read(def_file, options)
 top = layout.cell(design)
 if top is None:
-    sys.exit(f"{def_file} has no cell {design}")
+    fail(f"{def_file} has no cell {design}")
 
 # every cell's LEF view gives way to its layout; the vias that the DEF made stay
 for cell in layout.each_cell():
     if cell.cell_index() != top.cell_index() and not cell.name.startswith("VIA"):
         cell.clear()
-vias = {cell.name: cell for cell in layout.each_cell() if cell.name.startswith("VIA")}
+# pdngen names a via by its cuts' rows, columns and pitch, not by its metal, so the top and the
+# tile can each have a via of one name drawn differently (the tile's M4-M5 stack under its wide
+# M5 straps); the top's vias take the design's name as a prefix, and the tile keeps its own cells
+for cell in list(layout.each_cell()):
+    if cell.name.startswith("VIA"):
+        cell.name = f"{design}_{cell.name}"
+vias = {cell.name: cell for cell in layout.each_cell() if cell.name.startswith(f"{design}_VIA")}
 
 def shape_count(cell):
     owner = cell.layout()
@@ -56,7 +70,7 @@ for cell in tile.each_cell():
             print(f"ERROR: via {cell.name} differs between the top and the tile")
             errors += 1
 if tile.cell("dfe_lane") is None:
-    sys.exit(f"{tile_gds} has no cell dfe_lane")
+    fail(f"{tile_gds} has no cell dfe_lane")
 
 overwrite = pya.LoadLayoutOptions()
 overwrite.cell_conflict_resolution = pya.LoadLayoutOptions.OverwriteCell
@@ -92,7 +106,7 @@ if empty:
 tiles = sum(1 for instance in merged_top.each_inst() if instance.cell.name == "dfe_lane")
 print(f"cells {merged.cells()}, instances {merged_top.child_instances()}, tiles {tiles}")
 if errors:
-    sys.exit(f"{errors} errors in the merge")
+    fail(f"{errors} errors in the merge")
 
 # no time stamps, so that the same database always gives the same file
 save_options = pya.SaveLayoutOptions()

@@ -79,6 +79,8 @@ $(CLUSTER_OUT)/final/power_sources.toml: $(CLUSTER_OUT)/layout/6_final.odb $(cal
 $(CLUSTER_OUT)/final/dfe_cluster.gds: $(CLUSTER_OUT)/layout/6_final.odb $(call SIGNATURE,cluster_gds)
 	mkdir -p $(@D)
 	cp $(CLUSTER_OUT)/layout/6_final.def $(@D)/dfe_cluster.def
+	rm -f $@
 	klayout -zz -r flow/dfe_cluster/gds.py -rd platform=$(FLOW_HOME)/platforms/asap7 -rd design=dfe_cluster \
 		-rd def=$(@D)/dfe_cluster.def -rd tile_lef=$(ABSTRACT)/dfe_lane.lef -rd tile_gds=$(LANE_GDS) -rd out=$@ \
 		> $(CLUSTER_OUT)/logs/6_final_gds.log 2>&1 || { tail -20 $(CLUSTER_OUT)/logs/6_final_gds.log; rm -f $@; exit 1; }
+	test -s $@ || { echo "$@ was not written"; exit 1; }
