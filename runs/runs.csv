@@ -31,3 +31,10 @@ S11,2026-12-20,8ea7229,dfe_cluster,routing ir clocks levels goals alone (C7 layo
 S12,2026-12-20,76a77fb,both,rebuild on an empty build folder; tile whole sign-off,0.0555,0.000,0.0133,0,0,35233,4983.1,SIGNOFF PASS dfe_lane (27 checks); top rebuilt as C8 (ECO buffers ffe_valid[12]); figures equal S8
 S13,2026-12-20,76a77fb,both,own scripts on C8,0.046,0.000,0.0091,,,,,all pass; figures equal S10; 497393 cells in both levels
 S14,2026-12-20,76a77fb,dfe_cluster,whole sign-off of C8 (--record),0.0757,0.000,0.0158,,0,39390,121854.8,28 checks pass; FAIL ir 4.65% VDD and 3.76% VSS (limit 2%) at the tiles' middle rows; FAIL electrical on the stale pending row only
+S15,2026-12-20,uncommitted (grid files of efc9701),dfe_lane,whole sign-off of the wide-strap tile (scratch checkout),0.0418,0.000,0.0133,,0,35420,4981.2,SIGNOFF PASS dfe_lane (lock had no locked copy to compare); ir 0.33%
+S16,2026-12-20,uncommitted (grid files of efc9701),dfe_cluster,power and ir alone on the C9 top (scratch checkout),,,,,,40147,121803.0,PASS ir: 1.65% VDD and 1.46% VSS (limit 2%); power 305.0 mW
+S17,2026-12-20,uncommitted (grid files of efc9701),both,own scripts on C9 (scratch checkout),0.0105,0.000,0.0083,,,,,all pass; flat setup +10.5 ps inside lane 7; skew 74.6 ps SS and 40.8 ps FF; SLVT 1.51%; idle 2.27%
+C9,2026-12-20,efc9701,both,final (routed; extracted),0.1152,0.000,0.0119,0,0,40147,121803.0,tile M5 straps 0.504 um and top M6 straps every 5.4 um; tile setup +26.4 ps and hold +13.8 ps in its ECO survey; top figures in its own timing
+S18,2026-12-20,efc9701,dfe_lane,whole sign-off of the C9 tile (--record),0.0418,0.000,0.0133,,0,35420,4981.2,SIGNOFF PASS dfe_lane (27 checks); power 18.20 mW
+S19,2026-12-20,efc9701,dfe_cluster,whole sign-off of C9 (not complete),0.1156,0.000,0.0123,,,40147,121803.0,20 checks pass incl. ir 1.65% slack power electrical; lvs and drc FAIL on the stale GDS of C8; stopped in the shift audit before sdc constrained exceptions clocks routing levels goals record
+S20,2026-12-20,2931a1f,dfe_cluster,lvs drc macros alone on the GDS of C9,,,,,,40147,121803.0,all three pass
