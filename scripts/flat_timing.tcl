@@ -215,6 +215,29 @@ if {$mode eq "func"} {
             check [expr {$skew <= $skew_limit}] "skew $clock $label" [format "%.1f ps over %d pins (limit %s ps), %.1f at %s to %.1f at %s" \
                 $skew $count $skew_limit [lindex $low 0] [lindex $low 1] [lindex $high 0] [lindex $high 1]]
         }
+
+        # the same arrivals by branch group, so that a group that drifts shows before the limit is reached
+        set branch_groups [dict create]
+        dict for {name row} $pins {
+            if {[regexp {^g_lane\[\d+\]\.u_lane/} $name]} {
+                set group "tile trees"
+            } elseif {[regexp {^g_lane\[\d+\]\.u_strip\.u_hist\.} $name]} {
+                set group "strip histogram gates"
+            } elseif {[regexp {^g_lane\[\d+\]\.u_strip\.} $name]} {
+                set group "strip registers"
+            } elseif {[string match u_west.* $name]} {
+                set group "west block"
+            } else {
+                set group "other top sinks"
+            }
+            dict lappend branch_groups $group [lindex $row 4]
+        }
+        dict for {group arrivals} $branch_groups {
+            set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+            report info "skew $clock by branch" [format "%-22s %6d pins, %.1f to %.1f ps (spread %.1f), mean %.1f" $group \
+                [llength $arrivals] [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] \
+                [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}] $mean]
+        }
     }
     tee -file $report_dir/paths.rpt -append -quiet {report_clock_skew -digits 1}
     tee -file $report_dir/paths.rpt -append -quiet {report_clock_latency -digits 1}
