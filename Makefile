@@ -2,6 +2,7 @@ include tools/tools.mk
 
 LANE := $(MAKE) -f flow/common/flow.mk DESIGN_CONFIG=flow/dfe_lane/config.mk
 SIGNOFF_CORES ?= 4
+SIGNOFF_JOBS ?= 14
 
 .PHONY: all synth-lane floorplan-lane place-lane cts-lane route-lane final-lane images-lane early-lane
 all: place-lane
@@ -78,10 +79,10 @@ signoff:
 	$(MAKE) own-checks
 
 signoff-lane:
-	signoff run signoff/dfe_lane.toml -j 8 $(SIGNOFF_FLAGS)
+	signoff run signoff/dfe_lane.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 signoff-cluster:
-	signoff run signoff/dfe_cluster.toml -j 8 $(SIGNOFF_FLAGS)
+	signoff run signoff/dfe_cluster.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 # every script runs even after one fails; the target fails if any did
 own-checks:
