@@ -46,6 +46,7 @@ include scripts/checks.mk
 include scripts/signoff.mk
 include tools/equivalence.mk
 include flow/dfe_cluster/targets.mk
+include scripts/handoff.mk
 
 # continuous integration: function, the tile's flow through global placement with its checks, early sign-off;
 # the tile is placed first, since the top's rules take the tile's views from the stages that exist when read
