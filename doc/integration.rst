@@ -184,26 +184,203 @@ accessible throughout.
 Hand-off views
 ==============
 
-The Makefile's hand-off target (``make handoff``) builds the views of both levels from
-the final layout. The tile's views are also used by the top.
+``make handoff`` builds the views of both levels from their routed databases and writes
+them to ``build/handoff/LEVEL/``, where LEVEL is ``dfe_lane`` or ``dfe_cluster``. The
+routed levels must already exist (``make final-lane`` and ``make final-cluster``), and the
+target never rebuilds them. It fails if a database, its extraction or its layout is
+missing, if a layout is older than its database, or if any view is missing, empty or fails
+its check. Each folder also holds a ``MANIFEST`` with the name, size in bytes and SHA-256
+checksum of every view. The tile's abstract and models are the ones with which the top was
+built and timed.
 
 .. list-table::
    :header-rows: 1
 
    * - View
-     - File in ``build/LEVEL/final/``
+     - Files
+     - Corners or modes
+     - Made from
    * - layout
      - ``LEVEL.gds``
+     - none
+     - a copy of the layout that the level's sign-off configuration names
    * - abstract
      - ``LEVEL.lef``
-   * - timing at SS, TT and FF
-     - ``LEVEL_ss.lib``, ``LEVEL_tt.lib``, ``LEVEL_ff.lib``
+     - none
+     - the routed database
    * - netlist
-     - ``LEVEL.v``
+     - ``LEVEL.v``, ``LEVEL_pg.v`` (with supply pins)
+     - none
+     - the routed database
    * - parasitics
      - ``LEVEL.spef``
+     - one extraction
+     - the extraction of the final step
+   * - timing
+     - ``LEVEL_ss.lib``, ``LEVEL_tt.lib``, ``LEVEL_ff.lib``
+     - SS, TT and FF, func
+     - the routed database and its extraction, one session for each corner
+   * - clock arrival
+     - ``LEVEL_ss_arrival.txt``, ``LEVEL_tt_arrival.txt``, ``LEVEL_ff_arrival.txt``
+     - SS, TT and FF, func
+     - the same sessions as the timing view
    * - constraints
-     - ``LEVEL.sdc``
+     - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
+     - func and shift
+     - a timing session of the routed database
 
-LEVEL is ``dfe_lane`` or ``dfe_cluster``. The SRAM has only a typical view, so SRAM
-timing in the SS and FF views, and SRAM power, are estimates.
+The corners are those of the kit's cell libraries. The SRAM has a typical view only, which
+stands for every corner under the 10% derate of the constraints.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Cell libraries
+     - SRAM view
+   * - SS
+     - 0.63 V, 100 C
+     - typical (0.70 V, 25 C)
+   * - TT
+     - 0.70 V, 25 C
+     - typical (0.70 V, 25 C)
+   * - FF
+     - 0.77 V, 0 C
+     - typical (0.70 V, 25 C)
+
+Layout
+------
+
+For the top, the layout is the merged GDS that holds the tiles' own layout. The kit has no
+layout for its SRAMs, so each of the 13 SRAMs is an empty cell of the SRAM's name and must
+be replaced by the memory's layout at the chip.
+
+Abstract
+--------
+
+Each level is closed by obstructions on every layer from M1 up to its top layer, over the
+whole outline. The tile's top layer is M5, so a parent can route over it on M6 and above.
+The top uses all layers up to M9. The supply pins are VDD and VSS, on the tile's M5 straps
+and on the top's M9 mesh.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Edge
+     - Pins
+     - Layers
+   * - ``dfe_lane``
+     - west
+     - ``cfg_``, ``sts_``, ``rst_n``, ``clk_en``, ``scan_``
+     - M4
+   * - ``dfe_lane``
+     - south
+     - ``ffe_data``, ``ffe_valid``, ``clk``
+     - M3, M5
+   * - ``dfe_lane``
+     - north
+     - ``fec_symbols``, ``fec_valid``
+     - M5
+   * - ``dfe_cluster``
+     - west
+     - ``clk``, ``pclk``, ``rst_n``, ``presetn``, ``apb_``, ``scan_``
+     - M4
+   * - ``dfe_cluster``
+     - south
+     - ``ffe_data``, ``ffe_valid``
+     - M5, M7
+   * - ``dfe_cluster``
+     - north
+     - ``fec_symbols``, ``fec_valid``
+     - M5
+
+Netlists
+--------
+
+Taps and fillers are left out of both netlists, since they have neither signal pins nor
+devices. The netlist without supply pins is the routed level's own final netlist.
+
+Timing models
+-------------
+
+Each model is written in a session of its own, because with a second corner's libraries
+loaded the fast model takes the slow clock-to-output, which hides hold misses at the
+parent. The level's func constraints are read after its clock tree, without the driving
+cells on its inputs, because a model counts a port's driving cell into every arc and the
+parent gives its own. The extraction rules of the kit hold one process corner, so the one
+SPEF of the level is read at SS, TT and FF. The top's model reads the tile's model of the
+same corner and the SRAM's typical view. The models hold no power figures.
+
+Port budgets count from each clock's mean arrival at the level's registers, which a model
+cannot carry. The arrival files give that arrival for each clock in ps (for example
+``clk 692.7 ps`` for the top at SS). A parent that times a model must clock the registers
+at the ports, or a virtual clock for them, at that arrival. Timed against the bare clock
+edge, the top's inputs miss hold and its outputs miss setup by about the insertion delay
+(run H1).
+
+The model leaves out path exceptions that are given with ``-to``. The func model therefore
+keeps the arcs to ``scan_out``, which the func constraints declare false, and the parent
+must declare them false too. Shift mode is given by its constraints only.
+
+No port path of the top passes through an SRAM, so the models' arcs do not rest on the
+SRAM's typical view. The top's internal timing at SS and FF does, and its figures are
+estimates, as are all SRAM power figures.
+
+Constraints
+-----------
+
+The constraints are written after the project's constraints are read with ``MODE`` func
+or shift, after the clock tree and before extraction, as the final layout step reads them.
+Every value is written out: periods, uncertainty, derates, case analysis, exceptions,
+drivers, loads, and the port delays with the register whose clock arrival they count from.
+The files read without the project's scripts and without any tool's installation files.
+The driving cell is named without its library, so that one file serves every corner.
+Apart from that name, the func files equal the constraints that the final layout step
+writes.
+
+Checks
+------
+
+``make handoff`` checks every view as it is written, and ``make handoff-readback`` reads the
+top's abstract and its SS and FF models back around a wrapper that instances the top once,
+timed at the specification's port budgets (run H1).
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Checked
+     - Not checked
+   * - layout
+     - The level is the only top cell. In the top, each tile and SRAM is placed as often as
+       the netlist instances it.
+     - Design rules and layout against netlist, which are the sign-off's checks.
+   * - abstract
+     - Every signal pin touches exactly one edge, and VDD and VSS have shapes. Obstructions
+       cover M1 to the level's top layer, and nothing lies above it.
+     - Pin positions against the chip's floorplan.
+   * - netlist
+     - Written and not empty.
+     - Simulation and equivalence.
+   * - parasitics
+     - Copied and not empty.
+     - A second extraction corner.
+   * - timing
+     - Written and not empty. The top's SS and FF models are read back.
+     - The TT models, the tile's models on their own, and agreement arc by arc with the
+       level's own timing.
+   * - clock arrival
+     - Written and not empty. The top's SS and FF files are read back.
+     - The spread between the early and late arrival of the register that the
+       constraints count from.
+   * - constraints
+     - No path under ``/opt`` and no ``source`` command. Each file is read alone on the
+       routed level at SS without a warning.
+     - Timing of the level with the written files.
+
+At the mean arrival, the read-back met setup and hold at both corners, with a worst setup
+slack of 180.6 ps at SS and a worst hold slack of 16.9 ps at FF. On the ``ffe_data``
+inputs it reads hold about 20 ps better than the top's own timing, because the top's
+constraints launch inputs at the early arrival of their reference register rather than at
+the mean (run H1).
