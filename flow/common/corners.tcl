@@ -33,9 +33,9 @@ proc save_stage {name} {
     write_def $::env(RESULTS)/$name.def
 }
 
-# setup is repaired 20 ps past zero, for what sign-off's extraction and the top's flat timing may read
+# setup is repaired past zero by SETUP_MARGIN, for what sign-off's extraction and the top's flat timing may read
 proc repair_setup {} {
-    repair_timing -setup -setup_margin 20
+    repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 }
 
 # delay cells are freed for hold alone, since the input ports' hold (minimum delay 0 at the mean

@@ -13,3 +13,7 @@ export PLACE_DENSITY := 0.64
 export SIGNAL_LAYERS := M2-M5
 export SCAN_COLUMN_WIDTH := 12
 export ROUTING_ADJUSTMENT := 0.25
+
+# setup margin of the tile's repairs, in ps: 20 for sign-off's extraction and 25 for the reconvergent
+# inputs that flat timing sees switching together once the top's clock insertion widens their windows
+export SETUP_MARGIN := 45
