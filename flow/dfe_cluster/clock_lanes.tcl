@@ -179,3 +179,106 @@ proc register_lane {inst} {
     }
     return -1
 }
+
+# midpoint of the earliest and latest rising arrival, each midway between early and late, over the
+# clock pins of a lane's histogram engine, its memory included
+proc histogram_arrival {scene lane} {
+    set arrivals {}
+    set prefix "g_lane\[$lane\].u_strip.u_hist."
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string first $prefix [string map {\\ ""} [$inst getName]]] != 0} continue
+        set master [[$inst getMaster] getName]
+        if {[string match SDF* $master]} {
+            set pin [$inst getName]/CLK
+        } elseif {$master eq "fakeram7_256x32"} {
+            set pin [$inst getName]/clk
+        } else {
+            continue
+        }
+        lassign [rise_arrival $scene $pin] early late
+        lappend arrivals [expr {($early + $late) / 2.0}]
+    }
+    if {![llength $arrivals]} {
+        error "lane $lane has no histogram registers"
+    }
+    expr {([tcl::mathfunc::min {*}$arrivals] + [tcl::mathfunc::max {*}$arrivals]) / 2.0}
+}
+
+# The tree builder balances each histogram engine's gated branch against its tile only coarsely, and
+# it came out up to 60 ps late at the slow corner. The engine's gate moves up its lane's tree to the
+# first buffer output from which it is no longer late, buffers left without a load are removed, and
+# lag buffers in front of the gate take up what that step overshot. The aim is the middle of the
+# engine's arrivals, its memory included, at the tile's mean.
+proc pull_histogram_gates {scene lag_cell lag_step tolerance} {
+    set block [ord::get_db_block]
+    set moved {}
+    dict for {lane row} [lane_clock_arrivals $scene] {
+        set gate [$block findInst "g_lane\[$lane\].u_strip.u_hist.u_clock_gate.u_icg"]
+        if {$gate eq "NULL"} {
+            error "lane $lane has no histogram clock gate"
+        }
+        set tile_mean [expr {([dict get $row tile_early] + [dict get $row tile_late]) / 2.0}]
+        set offset [expr {[histogram_arrival $scene $lane] - $tile_mean}]
+        if {abs($offset) <= $tolerance} continue
+        set input [$gate findITerm CLK]
+        lassign [rise_arrival $scene [$gate getName]/CLK] early late
+        set at_gate [expr {($early + $late) / 2.0}]
+
+        # up the tree, the lane root's output included, to the first net from which the engine is not late
+        set target [$input getNet]
+        set expected $offset
+        set net $target
+        while {$expected > $tolerance && ![string match clock_lane_* [$net getName]]} {
+            set driver ""
+            foreach term [$net getITerms] {
+                if {[$term isOutputSignal]} {
+                    set driver [$term getInst]
+                }
+            }
+            if {$driver eq "" || [$driver findITerm A] eq "NULL"} break
+            set net [[$driver findITerm A] getNet]
+            set upper ""
+            foreach term [$net getITerms] {
+                if {[$term isOutputSignal]} {
+                    set upper [$term getInst]
+                }
+            }
+            if {$upper eq ""} break
+            lassign [rise_arrival $scene [$upper getName]/Y] early late
+            set target $net
+            set expected [expr {$offset - ($at_gate - ($early + $late) / 2.0)}]
+        }
+
+        set old [$input getNet]
+        if {$target ne $old} {
+            $input disconnect
+            $input connect $target
+            while {$old ne $target} {
+                set loads 0
+                set driver ""
+                foreach term [$old getITerms] {
+                    if {[$term isOutputSignal]} {
+                        set driver [$term getInst]
+                    } else {
+                        incr loads
+                    }
+                }
+                if {$loads || $driver eq ""} break
+                set next [[$driver findITerm A] getNet]
+                odb::dbInst_destroy $driver
+                odb::dbNet_destroy $old
+                set old $next
+            }
+        }
+
+        set lags [expr {$expected < -$tolerance ? int(round(-$expected / $lag_step)) : 0}]
+        set location [lmap value [$gate getLocation] { microns $value }]
+        for {set step 0} {$step < $lags} {incr step} {
+            set buffer [insert_buffer -buffer_cell $lag_cell -load_pins [list [$gate getName]/CLK] -location $location \
+                -buffer_name clock_histogram_lag_$lane -net_name clock_histogram_lag_$lane]
+            set_dont_touch [$buffer getName]
+        }
+        lappend moved [format "%d (%+.0f, up to %+.0f, %d lag buffers)" $lane $offset $expected $lags]
+    }
+    return $moved
+}

@@ -233,6 +233,19 @@ estimate_parasitics -placement
 run_hook balance_clock_tree
 estimate_parasitics -placement
 
+# histogram engines at their tiles' mean arrival, judged at the slow corner where skew binds; the lag
+# cell's delay there is about 20 ps
+set pulled [pull_histogram_gates slow BUFx4_ASAP7_75t_L 20.0 10.0]
+if {[llength $pulled]} {
+    puts "histogram gates: lanes [join $pulled {, }]"
+    detailed_placement
+    estimate_parasitics -placement
+    dict for {lane row} [lane_clock_arrivals slow] {
+        set tile_mean [expr {([dict get $row tile_early] + [dict get $row tile_late]) / 2.0}]
+        puts [format "histogram gates: lane %d now %+.1f ps" $lane [expr {[histogram_arrival slow $lane] - $tile_mean}]]
+    }
+}
+
 # each strip trails its tile by a few ps at the fast corner. Input hold at the tiles' sample pins is
 # timed from the port budgets' mean arrival, taken early, against the tile's clock pin, taken late, with
 # no common path between them, so a strip that leads its tile costs a hold buffer on every sample bit.
