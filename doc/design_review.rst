@@ -3,7 +3,8 @@ Design review
 =============
 
 The plan was reviewed before design work by reviewers who had no part in it and who
-worked concrete cases through it step by step. Each finding below has its failing case,
+worked concrete cases through it step by step. Findings DR-13 to DR-15 came later, from
+the layouts' own timing and the sign-off runs. Each finding below has its failing case,
 its fix and the test or run that covers it.
 
 .. list-table::
@@ -118,3 +119,31 @@ its fix and the test or run that covers it.
      - Expected levels are derived from the thresholds, the error includes the h1 and
        ``pre`` terms, and the updates of all five accumulators are specified.
      - ``dfe_lane_tb +test=lms`` (channel with known taps)
+   * - DR-13
+     - The tile signed off with 31 ps more setup than flat timing left it in the chip.
+       On C9 the tile read +41.8 ps at sign-off, and flat timing +10.5 ps on the same
+       loop-resolution path. The timer's allowance for reconvergent inputs switching
+       together applied only in the chip, where the derate on the top's clock insertion
+       widens the arrival windows inside the tile.
+     - medium
+     - The tile's repairs aim at 45 ps of setup instead of 20, 25 of it for that
+       allowance. No constraint of the tile reproduces it.
+     - runs C10 and S22 (record on the tile's setup in context), ``make flat-timing``
+   * - DR-14
+     - Nothing bounded the histogram engines' gated clock branches, so the skew through
+       both levels rested on placement. On C9 they were the latest sinks, up to 60 ps after
+       their tiles' mean at SS.
+     - medium
+     - The top's clock-tree script moves each engine's gate up its lane tree until the
+       middle of the engine's arrivals is within 10 ps of its tile's mean, and flat timing
+       reports the arrivals by branch group.
+     - run C10 (record on the histogram clock gates), ``make flat-timing``
+   * - DR-15
+     - About 6,900 hold delay cells stood at the tiles' sample pins on C9, 17% of the
+       top's cells, at a cost in area and switching power.
+     - low
+     - Judged, not changed. The budget counts from the mean arrival taken early, against
+       capturing flops behind each tile's tree taken late, and flat timing needs the
+       delay too. Moving the strips behind their tiles cut the cells to 3,828 but raised
+       the skew to 92.6 ps and left +2.4 ps of flat hold.
+     - runs C10 and C10b (record on the sample hold cells)

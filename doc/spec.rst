@@ -677,6 +677,19 @@ are then stopped, and only the trunk, the register slices, the bridge and leakag
 remain. Standard-cell power at TT in idle must be at most 15% of the standard-cell power
 in the sustained workload. SRAM power is left out of both.
 
+The ratio is measured on the routed netlists of both levels (``make idle-power``). A
+harness simulates them at zero delay with the kit's cell models, brings the cluster into
+the state, and dumps every net over a window of 256 clock cycles. In the workload all
+lanes receive a valid beat each cycle, adapt and count, and the window must carry 256
+valid beats out of each lane. In idle the window must carry none. The layout tool's
+power analysis then reads each dump with the extracted parasitics of both levels at TT,
+the period of ``clk`` and the constraints of func mode. At least 99% of the leaf pins must
+take their activity from the dump or from the clock ahead of the gates. Standard-cell
+power is the total less the SRAMs, so it holds internal, switching and leakage power of
+every cell of both levels, the clock trees and the delay cells included. Leakage is not
+split by threshold flavour, and glitches are not counted, since the simulation has no
+delays.
+
 Flops and clock buffers use RVT or LVT cells. SLVT is kept to critical paths and must be
 at most 28% of the cells.
 

@@ -38,3 +38,9 @@ C9,2026-12-20,efc9701,both,final (routed; extracted),0.1152,0.000,0.0119,0,0,401
 S18,2026-12-20,efc9701,dfe_lane,whole sign-off of the C9 tile (--record),0.0418,0.000,0.0133,,0,35420,4981.2,SIGNOFF PASS dfe_lane (27 checks); power 18.20 mW
 S19,2026-12-20,efc9701,dfe_cluster,whole sign-off of C9 (not complete),0.1156,0.000,0.0123,,,40147,121803.0,20 checks pass incl. ir 1.65% slack power electrical; lvs and drc FAIL on the stale GDS of C8; stopped in the shift audit before sdc constrained exceptions clocks routing levels goals record
 S20,2026-12-20,2931a1f,dfe_cluster,lvs drc macros alone on the GDS of C9,,,,,,40147,121803.0,all three pass
+S21,2026-12-20,1bd320a,both,timing of the tile's loop-resolution path alone and in the flat top (C9),0.0105,0.000,,,,,,flat +10.5 ps against +33.8 ps alone on the same path; +34.0 ps in both with the allowance for inputs switching together off
+C10a,2026-12-20,uncommitted (061685b),both,final (trial: tile repairs at 45 ps; C9's top scripts),0.0539,0.000,0.0049,0,,,,flat setup +53.9 ps; skew 83.5 ps SS; flat hold FF +4.9 ps; 5724 delay cells at the sample pins
+C10b,2026-12-20,uncommitted,dfe_cluster,final (trial: strips 15 ps behind their tiles at FF),0.0539,0.000,0.0024,0,,37217,121664.3,3828 delay cells at the sample pins; skew 92.6 ps SS; flat hold FF +2.4 ps; dropped
+C10c,2026-12-20,uncommitted,dfe_cluster,final (trial: histogram gates aimed by their mean arrival),0.0539,0.000,0.0072,0,,38996,121752.1,register skew 71.1 ps and 79.8 ps with memories at SS; lanes 1 4 7 11 moved
+C10,2026-12-20,b89a7b6,both,final (routed; extracted),0.1170,0.000,0.0090,0,0,38820,121738.8,tile +54.0 ps setup and +14.2 ps hold in its ECO survey (35505 cells; 4994.3 um2); top figures in its own timing; flat setup +53.9 ps; register skew 70.1 ps and 78.8 ps with memories at SS; flat hold FF +4.5 ps; 5883 delay cells at the sample pins
+S22,2026-12-20,b89a7b6,dfe_lane,whole sign-off of the C10 tile (not recorded),0.0576,0.000,0.0137,,0,35505,4994.3,SIGNOFF PASS dfe_lane (28 checks; goals with die area 8673.1 um2); power 18.28 mW; ir 0.32%
