@@ -61,6 +61,8 @@ tile setup, own timing after routing (ECO survey)  +26.4 ps     +54.0 ps
 tile hold, own timing after routing                +13.8 ps     +14.2 ps
 tile cells / cell area                             35,420 /     35,505 /
                                                    4,981.2 um2  4,994.3 um2
+tile setup / hold at sign-off                      +41.8 ps /   +57.6 ps /
+                                                   +13.3 ps     +13.7 ps
 flat setup, func SS                                +10.5 ps     +53.9 ps
 flat hold, func FF                                 +8.3 ps      +4.5 ps
 =================================================  ===========  ===========
@@ -68,5 +70,5 @@ flat hold, func FF                                 +8.3 ps      +4.5 ps
 C10 is commit 061685b with the histogram gates of b89a7b6 (see the record on the
 histogram clock gates); the C9 figures are S17's and S18's, the C10 figures come from
 the flow's reports and ``make flat-timing`` on the rebuilt levels, and the tile's
-sign-off on C10 is S22. Flat hold at FF fell at the tiles' sample pins, where the top's
+sign-off on C10 is S22 (SIGNOFF PASS dfe_lane, not recorded; the release run records it). Flat hold at FF fell at the tiles' sample pins, where the top's
 hold cells changed with the new tile views (see the record on the sample hold cells).
