@@ -1,6 +1,6 @@
 # ECO stage on the routed database. The layout is extracted and timed at both corners in each mode;
 # ends below the ECO margins get hold or setup repair, pins over a slew, capacitance or fanout
-# limit get repair of the limits, and ports that meet gates directly get a buffer. Cells that were there keep their places, new and resized cells are
+# limit (scan_en's tree with its constant lifted) get repair, and ports that meet gates directly get a buffer. Cells that were there keep their places, new and resized cells are
 # legalized around them, and only nets whose pins changed are routed again. With nothing to repair,
 # the routed database passes through unchanged.
 #
@@ -92,6 +92,50 @@ proc eco_worst {delay} {
     return [expr {$worst eq "" ? "none" : [format %.1f $worst]}]
 }
 
+# scan_en is a constant in both modes, so the timer leaves its tree out of the slew limits, which
+# sign-off judges all the same. They are read with the constant lifted: the nets that break them,
+# each with its driver. The func constraints are read again after.
+proc eco_scan_enable_slews {} {
+    unset_case_analysis [get_ports scan_en]
+    tee -variable text -quiet {report_check_types -max_slew -violators -digits 4}
+    set nets [dict create]
+    foreach line [split $text \n] {
+        if {![regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> name]} continue
+        set pin [get_pins -quiet $name]
+        if {$pin eq ""} continue
+        set net [get_nets -of_objects $pin]
+        set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+        if {$driver ne ""} {
+            dict set nets [get_full_name $net] [get_full_name [get_cells -of_objects $driver]]
+        }
+    }
+    read_constraints $::env(SDC)
+    return $nets
+}
+
+# the drivers of the scan_en nets over the slew limit grow a size; repair_design would also buffer
+# long wires and nets into the tiles, some thousands of cells on the top, which no limit asks for
+proc eco_repair_scan_enable {} {
+    set sizes {2 3 4 6f 8 12f 16f 24}
+    for {set round 1} {$round <= 3} {incr round} {
+        set nets [eco_scan_enable_slews]
+        if {![dict size $nets]} {
+            return
+        }
+        foreach driver [lsort -unique [dict values $nets]] {
+            set master [get_property [get_cells $driver] ref_name]
+            if {![regexp {^BUFx([0-9]+f?)_(ASAP7_75t_\w+)$} $master -> size flavour]} {
+                puts "scan_en: $driver is a $master, left as it is"
+                continue
+            }
+            set next [lindex $sizes [expr {[lsearch -exact $sizes $size] + 1}]]
+            if {$next eq ""} continue
+            replace_cell $driver BUFx${next}_$flavour
+            puts "scan_en: $driver $master -> BUFx${next}_$flavour"
+        }
+    }
+}
+
 # one line for each mode: worst setup and hold over both corners, ends below the margins, limits
 proc eco_survey {label} {
     set lines {}
@@ -108,6 +152,9 @@ proc eco_survey {label} {
     }
     set ::MODE func
     read_constraints $::env(SDC)
+    set free [llength [eco_scan_enable_slews]]
+    incr total $free
+    lappend lines [format "%-7s scan_en tree, its constant lifted: nets over the slew limit %d" $label $free]
     set bare [eco_bare_ports]
     incr total [llength $bare]
     lappend lines [format "%-7s ports that meet a gate with no buffer: %d %s" $label [llength $bare] [lrange $bare 0 9]]
@@ -235,6 +282,7 @@ proc eco_repair_step {} {
     foreach mode {shift func} {
         eco_repair_mode $mode
     }
+    eco_repair_scan_enable
 
     # cells that kept their master stay where they are; new and resized ones are legalized
     set added 0
