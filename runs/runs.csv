@@ -44,3 +44,8 @@ C10b,2026-12-20,uncommitted,dfe_cluster,final (trial: strips 15 ps behind their 
 C10c,2026-12-20,uncommitted,dfe_cluster,final (trial: histogram gates aimed by their mean arrival),0.0539,0.000,0.0072,0,,38996,121752.1,register skew 71.1 ps and 79.8 ps with memories at SS; lanes 1 4 7 11 moved
 C10,2026-12-20,b89a7b6,both,final (routed; extracted),0.1170,0.000,0.0090,0,0,38820,121738.8,tile +54.0 ps setup and +14.2 ps hold in its ECO survey (35505 cells; 4994.3 um2); top figures in its own timing; flat setup +53.9 ps; register skew 70.1 ps and 78.8 ps with memories at SS; flat hold FF +4.5 ps; 5883 delay cells at the sample pins
 S22,2026-12-20,b89a7b6,dfe_lane,whole sign-off of the C10 tile (not recorded),0.0576,0.000,0.0137,,0,35505,4994.3,SIGNOFF PASS dfe_lane (28 checks; goals with die area 8673.1 um2); power 18.28 mW; ir 0.32%
+C11,2026-12-20,f7cbd45,dfe_cluster,final (ECO stage: scan_en drivers),0.1158,0.000,0.0086,0,0,38820,121738.8,two BUFx2 drivers of the scan_en tree become BUFx3 (nets over the slew limit with the constant lifted 4 -> 0); top's own timing
+S23,2026-12-20,ced2177,dfe_lane,make signoff on a fresh clone: the tile's whole run (--record),0.0576,0.000,0.0137,,0,35505,4994.3,SIGNOFF PASS dfe_lane (27 checks; lock compared); ir 0.32%; the layout is identical at f7cbd45
+S23,2026-12-20,ced2177,dfe_cluster,make signoff on a fresh clone: the top's whole run on C10 (stopped),,,,,,38820,121738.8,FAIL electrical: 28 scan_en pins up to 331 ps against 319 ps; 21 other checks pass; stopped in the timing audits
+S23,2026-12-20,f7cbd45,dfe_cluster,make signoff resumed in the same clone: the top's whole run on C11 (--record),0.1195,0.000,0.0073,,0,38820,121738.8,SIGNOFF PASS dfe_cluster (30 checks); ir 1.65% VDD and 1.46% VSS; power 306.14 mW
+S23,2026-12-20,f7cbd45,both,make own-checks and make handoff in the same clone,0.0539,0.000,0.0045,,,500359,,all own scripts pass: flat setup +53.9 ps; flat hold FF +4.5 ps; skew 78.8 ps SS (70.1 registers) and 47.0 ps FF; SLVT 2.13%; idle 2.27%; every hand-off view built; read-back setup +179.3 ps SS and hold +24.2 ps FF
