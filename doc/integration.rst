@@ -131,6 +131,13 @@ Pins
 Lanes are placed from west to east in lane order, so the FFE and FEC partitions of lane
 j should face tile j. The exact pin positions are in the LEF.
 
+.. figure:: images/dfe_lane.png
+   :width: 200
+   :alt: dfe_lane, routed
+
+   The routed tile (layout C10), 66.096 x 131.220 um: sample inputs along the south edge,
+   symbol outputs along the north edge, clock and configuration on the west.
+
 Power
 =====
 
