@@ -53,7 +53,7 @@ include scripts/handoff.mk
 .PHONY: ci ci-function ci-lane-checks ci-early
 ci:
 	$(MAKE) place-lane
-	$(MAKE) -j 4 ci-function ci-lane-checks ci-early
+	$(MAKE) -j 4 ci-function ci-lane-checks ci-early mutant-proofs
 
 ci-function: function-lane function-cluster
 

@@ -125,3 +125,11 @@ scan-sim-bad: $(CHECKS_OUT)/cells/cells.f $(CHECKS_OUT)/dfe_lane/scan/chains.f $
 	$(call simulate,scan_shift,-GCHAINS=1 -f $< $(CHECKS_OUT)/dfe_lane/bad/broken_link.v tb/scan_shift.sv \
 		-f $(CHECKS_OUT)/dfe_lane/scan/chains.f) > $(CHECKS_OUT)/dfe_lane/bad/scan_sim.log 2>&1; \
 	$(call expect_fail,$(CHECKS_OUT)/dfe_lane/bad/scan_sim.log,^chain 0: scan_out|scan-sim FAIL)
+
+# equivalence proofs of the mutant survivors that no run can catch; each proof stands beside a
+# control, a nearby change that the proof must reject
+.PHONY: mutant-proofs
+mutant-proofs:
+	mkdir -p $(CHECKS_OUT)/proofs
+	python3 tests/proofs/mutant_proofs.py $(CHECKS_OUT)/proofs > $(CHECKS_OUT)/proofs/proofs.log 2>&1; \
+	$(call expect_pass,$(CHECKS_OUT)/proofs/proofs.log,PASS)
