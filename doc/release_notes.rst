@@ -2,25 +2,29 @@
 Praxidike-DFE release notes
 =============================
 
-Release 1.0 candidate
-=====================
+Release 1.0
+===========
 
-Commit f7cbd45 is the candidate for release 1.0. It holds the RTL of both levels, frozen
+Release 1.0 is commit 6d8cc12. It holds the RTL of both levels, frozen
 at commit 39cfb20, the constraints of the func and shift modes, the layout flow of the tile
 ``dfe_lane`` and the top ``dfe_cluster`` from synthesis to GDS with its ECO stage, the
 sign-off configurations beside the locked limits, the project's own checks, the scripts
 of the hand-off views and the documents. Netlists, GDS, SPEF, LEF and Liberty are built,
 not committed: ``make signoff`` and then ``make handoff`` make them from a clean checkout.
 
-Run S23 signed both levels off and passed every own script, and ``make handoff`` built
-every view. The run was made in two parts in one fresh clone. ``make signoff`` started at
-commit ced2177, signed the tile off, and failed the top on the scan enable's slew; the
-ECO stage was mended in f7cbd45, and ``make`` went on there, with the tile's run kept
-because its layout came out byte for byte the same. The candidate becomes release 1.0
-once one uninterrupted ``make signoff`` at the release commit ends the same way.
+Run S24 made ``make signoff SIGNOFF_FLAGS=--record`` once, uninterrupted, on a fresh clone
+of commit 6d8cc12 with an empty build folder, beside the locked limits, in 2 hours
+37 minutes. It ended in SIGNOFF PASS at both levels with every own script passing, and
+``make handoff`` then built every view. The layouts are those of run S23 (tile C10, top
+C11), rebuilt byte for byte, and every figure equals S23's. S23 had been made in two
+parts: it failed the top on the scan enable's slew at commit ced2177, and the ECO stage
+was mended in f7cbd45, whose layout commit 6d8cc12 keeps; commit 6d8cc12 changes only
+records and documents over f7cbd45.
 
 Figures
 -------
+
+All from run S24.
 
 .. list-table::
    :header-rows: 1
@@ -67,6 +71,10 @@ Known limitations
 - The hand-off SPEF is one extraction for every corner, since the kit's rules hold one
   process corner, and the timing models were not compared arc by arc with the levels'
   own timing.
-- Mutant survivors that no short test reaches are listed in the record of run F3: the
-  cluster's 18, 91, 98 and 106 were judged harmless by argument only, and the tile's 27
-  needs 2^20 beats.
+- Mutant survivors: the cluster's 18 (a tile's root clock gate kept open) was judged
+  harmless by argument only (run F3), and the tile's 27 needs 2^20 beats. The cluster's 4,
+  91, 98 and 106 were proved equivalent after the release, by ``make mutant-proofs`` (run
+  F4), whose proofs model the clock gate as an enable and the SRAM by free values.
+- OpenROAD's own design-rule checker, run over the whole die, gives about 340 markers on
+  each level (run S7), where the router's own check gives none and the sign-off's routing
+  and drc checks pass.

@@ -16,50 +16,52 @@ The routed top (layout C11): 13 tiles above the south strip, each SRAM beside it
 histogram engine, the west block with the APB bridge at the left. The tile's picture is in
 `doc/integration.rst`.
 
-**Status: signed off at both levels** (`SIGNOFF PASS dfe_lane`, `SIGNOFF PASS dfe_cluster`,
-with every own script passing). Commit f7cbd45 is the release candidate; it becomes release
-1.0 once one uninterrupted `make signoff` confirms it (see Closed and open). Figures come
-from run S23 unless another run is named: `make signoff SIGNOFF_FLAGS=--record` on a fresh
-clone of commit ced2177 with an empty build folder, resumed at commit f7cbd45 after the ECO
-fix that its top run called for (`runs/S23_release_signoff.rst`), and the release notes are
-in `doc/release_notes.rst`.
+**Status: release 1.0, signed off at both levels** (`SIGNOFF PASS dfe_lane`,
+`SIGNOFF PASS dfe_cluster`, with every own script passing). Release 1.0 is commit 6d8cc12:
+one uninterrupted `make signoff SIGNOFF_FLAGS=--record` on a fresh clone of it with an empty
+build folder (run S24, 2 hours 37 minutes, `runs/S24_release_signoff.rst`), then
+`make handoff`. Figures come from run S24 unless another run is named; S24 rebuilt the
+layouts of run S23 byte for byte and repeated every one of its figures. The release notes
+are in `doc/release_notes.rst`. Later commits add checks and records, not layout changes.
 
 ## Targets and results
 
 | target | limit | measured | run |
 |---|---|---|---|
-| main clock, setup at SS, 5% OCV | 1.2047 ns | tile +57.6 ps (sign-off); top +119.5 ps (sign-off, tiles by their views); both levels flat +53.9 ps | S23 |
-| hold at SS and FF | 0 ps | tile +13.7 ps (sign-off); top +7.3 ps at FF (sample pins of lane 4); both levels flat +4.5 ps at FF | S23 |
-| throughput | 64 symbols per lane per cycle | 64 | S23 (bench `workload`, both levels) |
-| cluster throughput | 768 symbols per cycle or more | 832 (13 lanes) | S23 (cluster bench `workload`) |
-| latency, sample in to symbol out | 9 cycles at most | 6 | S23 (bench `workload`) |
-| cells | about 450,000 | 500,359 routed (13 x 35,505 + 38,794), without fill and taps | S23 (`make slvt-share`) |
-| tile utilization | 58% | 58.0% at the floorplan, 58.8% routed | S23 (`make fpcheck`), C10 |
-| tile outline | about twice as tall as wide; 8,760 um2 at most | 66.096 x 131.220 um (1.99), 8,673.1 um2 | S23 |
-| top outline | 195,000 um2 at most | 1,030.608 x 187.380 um, 193,115.3 um2 | S23 |
-| channels between tiles | 10 um at most | 9.936 um | S23 (`make fpcheck`) |
-| static IR drop | tile 1.0%, top 2.0% (3% in all) | tile 0.32% (VSS 0.26%); top 1.65% (VSS 1.46%) | S23 |
-| clock skew through the hierarchy | 100 ps | 78.8 ps at SS (70.1 ps over registers alone), 47.0 ps at FF | S23 (`make flat-timing`) |
-| SLVT share | 28% of cells at most | 2.13% | S23 (`make slvt-share`) |
-| idle standard-cell power at TT | 15% of full load | 2.27% (5.917 of 260.744 mW) | S23 (`make idle-power`) |
-| power at full load | none | tile 18.28 mW; top 306.14 mW, the tiles counted by their own runs; SRAM power is an estimate | S23 |
+| main clock, setup at SS, 5% OCV | 1.2047 ns | tile +57.6 ps (sign-off); top +119.5 ps (sign-off, tiles by their views); both levels flat +53.9 ps | S24 |
+| hold at SS and FF | 0 ps | tile +13.7 ps (sign-off); top +7.3 ps at FF (sample pins of lane 4); both levels flat +4.5 ps at FF | S24 |
+| throughput | 64 symbols per lane per cycle | 64 | S24 (bench `workload`, both levels) |
+| cluster throughput | 768 symbols per cycle or more | 832 (13 lanes) | S24 (cluster bench `workload`) |
+| latency, sample in to symbol out | 9 cycles at most | 6 | S24 (bench `workload`) |
+| cells | about 450,000 | 500,359 routed (13 x 35,505 + 38,794), without fill and taps | S24 (`make slvt-share`) |
+| tile utilization | 58% | 58.0% at the floorplan, 58.8% routed | S24 (`make fpcheck`), C10 |
+| tile outline | about twice as tall as wide; 8,760 um2 at most | 66.096 x 131.220 um (1.99), 8,673.1 um2 | S24 |
+| top outline | 195,000 um2 at most | 1,030.608 x 187.380 um, 193,115.3 um2 | S24 |
+| channels between tiles | 10 um at most | 9.936 um | S24 (`make fpcheck`) |
+| static IR drop | tile 1.0%, top 2.0% (3% in all) | tile 0.32% (VSS 0.26%); top 1.65% (VSS 1.46%) | S24 |
+| clock skew through the hierarchy | 100 ps | 78.8 ps at SS (70.1 ps over registers alone), 47.0 ps at FF | S24 (`make flat-timing`) |
+| SLVT share | 28% of cells at most | 2.13% | S24 (`make slvt-share`) |
+| idle standard-cell power at TT | 15% of full load | 2.27% (5.917 of 260.744 mW) | S24 (`make idle-power`) |
+| power at full load | none | tile 18.28 mW; top 306.14 mW, the tiles counted by their own runs; SRAM power is an estimate | S24 |
 
 ## Sign-off
 
 The project needs the installed `signoff` command (version 1.6d), configured in `signoff/`
 for each level beside its limits; only SIGNOFF PASS signs a level off. Excerpts of its
-reports are in the run records of `runs/`, the last in `runs/S23_release_signoff.rst`.
+reports are in the run records of `runs/`, the last in `runs/S24_release_signoff.rst`.
 
 | level | verdict | run |
 |---|---|---|
-| `dfe_lane` | SIGNOFF PASS, 27 checks, lock compared (setup +57.6 ps, hold +13.7 ps, drop 0.32%, 18.28 mW) | S23 (commit ced2177; the layout is unchanged at f7cbd45) |
-| `dfe_cluster` | SIGNOFF PASS, 30 checks (setup +119.5 ps, hold +7.3 ps, drop 1.65%, 306.14 mW) | S23 (commit f7cbd45) |
+| `dfe_lane` | SIGNOFF PASS, 27 checks, lock compared (setup +57.6 ps, hold +13.7 ps, drop 0.32%, 18.28 mW) | S24 (commit 6d8cc12) |
+| `dfe_cluster` | SIGNOFF PASS, 30 checks (setup +119.5 ps, hold +7.3 ps, drop 1.65%, 306.14 mW) | S24 (commit 6d8cc12) |
 
 The project's own scripts cover what the command does not measure: the scan flush through
 every chain (`make scan-sim`), a four-state reset simulation (`make xcheck`), the floorplan
 and scan structure (`make fpcheck`), flat timing and skew across both levels
 (`make flat-timing`), the SLVT share (`make slvt-share`) and the idle power ratio
 (`make idle-power`). Each has a `-bad` target that shows it failing on a bad input.
+`make mutant-proofs` proves the mutant survivors 4, 91, 98 and 106 of the top's draw
+equivalent to the RTL by SAT, each beside a control change that the proof must reject (F4).
 `signoff/pending` lists every miss that stands, with its figure and cause.
 
 ## Build and test
@@ -67,8 +69,8 @@ and scan structure (`make fpcheck`), flat timing and skew across both levels
 The test command is `make ci` (about 21 minutes). It places the tile, then runs side by
 side the function checks of both levels through the sign-off command (lock, design,
 testbench, coverage, mutants), the tile's floorplan and scan check, its equivalence with
-the RTL, the four-state reset check, the scan flush, and the early sign-off of both placed
-levels.
+the RTL, the four-state reset check, the scan flush, the mutant proofs, and the early
+sign-off of both placed levels.
 
 | target | does |
 |---|---|
@@ -91,7 +93,7 @@ notes.
 abstract, Liberty models at SS, TT and FF, netlists with and without supply pins, the SPEF,
 func and shift SDC with every value written out, and a manifest of sizes and checksums.
 `doc/integration.rst` lists each view with its corners, how it was made and what was
-checked on it. The views are built, not committed. In run S23 they were built in 128 s, and
+checked on it. The views are built, not committed. In run S24 they were built in 133 s, and
 the top's views, read back around a one-instance wrapper, met setup by 179.3 ps at SS and
 hold by 24.2 ps at FF at the mean clock arrival.
 
@@ -101,24 +103,23 @@ Closed:
 
 - The specification and interface, the reference model and both testbenches; the RTL of
   both levels, frozen at commit 39cfb20.
-- Both levels from a clean checkout to GDS with the ECO stage, rebuilt byte for byte (S23).
-- Both levels signed off: `dfe_lane` with 57.6 ps of setup and `dfe_cluster` with 119.5 ps
-  (S23); 53.9 ps in flat timing across both levels, after the tile's repairs took in the
-  chip's context (C10, DR-13); the scan enable's slew mended by the ECO stage (C11).
+- Both levels from a clean checkout to GDS with the ECO stage, rebuilt byte for byte (S23,
+  S24).
+- Both levels signed off in one uninterrupted `make signoff` at the release commit (S24):
+  `dfe_lane` with 57.6 ps of setup and `dfe_cluster` with 119.5 ps; 53.9 ps in flat timing
+  across both levels, after the tile's repairs took in the chip's context (C10, DR-13); the
+  scan enable's slew mended by the ECO stage (C11).
 - The histogram engines' gated branches bounded in the top's clock-tree script, and the
   skew reported by branch group (C10, DR-14); the sample pins' hold cells judged and kept
   (C10, DR-15).
 - Every own script on the routed levels, the idle ratio on the same layouts, and the
-  hand-off views of both levels with the read-back of the top's (S23).
+  hand-off views of both levels with the read-back of the top's (S24).
+- The mutant survivors 4, 91, 98 and 106 proved equivalent (F4).
 
 Open:
 
-- `make signoff` did not run uninterrupted. The top's first part, at commit ced2177,
-  failed the scan enable's slew (28 pins up to 331 ps against 319 ps), and `make` went on at
-  commit f7cbd45 in the same clone, with the tile's run kept since its layout did not
-  change. Release 1.0 waits for one uninterrupted run at the release commit (about 3 hours).
 - Hold at FF at the tiles' sample pins is thin: +7.3 ps at the top's sign-off and +4.5 ps in
-  flat timing (S23).
+  flat timing (S24).
 - The skew target aims at the middle of each histogram engine, so the spread inside an
   engine is not bounded: lane 5's registers behind a second gate are the latest sink,
   50 ps after their tile's mean (C10).
@@ -127,5 +128,7 @@ Open:
 - OpenROAD's own design-rule checker, run over the whole die, gives about 340 markers on
   each level (end-of-line keep-out and spacing on M3 to M5), where the router's check gives
   none; sign-off's routing check is the one that counts (S7).
-- Mutant survivors: the cluster's 4 is proved equivalent, its 18, 91, 98 and 106 change no
-  output by argument only, and the tile's 27 needs 2^20 beats (F3). Both bars are met.
+- Mutant survivors: the cluster's 18 (a tile's root clock gate kept open) changes no output
+  by argument only (F3), since its proof needs the whole tile twice; the tile's 27 needs 2^20
+  beats. The proofs of F4 model the clock gate as an enable and the SRAM by free values.
+  Both bars are met.
