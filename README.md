@@ -67,11 +67,10 @@ equivalent to the RTL by SAT, each beside a control change that the proof must r
 ## Build and test
 
 The test command is `make ci` (18 minutes on commit 02fd1a4, from a clean checkout with an
-empty HOME). It places the tile, then runs side by
-side the function checks of both levels through the sign-off command (lock, design,
-testbench, coverage, mutants), the tile's floorplan and scan check, its equivalence with
-the RTL, the four-state reset check, the scan flush, the mutant proofs, and the early
-sign-off of both placed levels.
+empty HOME). It places the tile, then runs side by side the function checks of both levels
+through the sign-off command (lock, design, testbench, coverage, mutants), the tile's
+floorplan and scan check, its equivalence with the RTL, the four-state reset check, the scan
+flush, the mutant proofs, and the early sign-off of both placed levels.
 
 | target | does |
 |---|---|
