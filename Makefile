@@ -65,6 +65,8 @@ ci-lane-checks:
 	$(MAKE) xcheck-bad
 	$(MAKE) scan-sim LEVEL=dfe_lane
 	$(MAKE) scan-sim-bad
+	$(MAKE) counter-test
+	$(MAKE) counter-test-bad
 
 ci-early: early-lane early-cluster
 

@@ -133,3 +133,21 @@ mutant-proofs:
 	mkdir -p $(CHECKS_OUT)/proofs
 	python3 tests/proofs/mutant_proofs.py $(CHECKS_OUT)/proofs > $(CHECKS_OUT)/proofs/proofs.log 2>&1; \
 	$(call expect_pass,$(CHECKS_OUT)/proofs/proofs.log,PASS)
+
+# the lane's event counter alone, run past 2^26 events with a reference count, which the tile's
+# testbench cannot reach in its time; the bad input holds bit 26 of the count at 0 in the sum
+.PHONY: counter-test counter-test-bad
+counter-test:
+	$(require_simulator)
+	mkdir -p $(CHECKS_OUT)/counter
+	$(call simulate,event_counter_tb,rtl/lane/lane_event_counter.sv tb/event_counter_tb.sv) \
+		> $(CHECKS_OUT)/counter/counter.log 2>&1; \
+	$(call expect_pass,$(CHECKS_OUT)/counter/counter.log,event-counter PASS)
+
+counter-test-bad:
+	$(require_simulator)
+	mkdir -p $(CHECKS_OUT)/counter/bad
+	python3 tests/cases/mask_count_bit.py rtl/lane/lane_event_counter.sv $(CHECKS_OUT)/counter/bad/counter.sv
+	$(call simulate,event_counter_tb,$(CHECKS_OUT)/counter/bad/counter.sv tb/event_counter_tb.sv) \
+		> $(CHECKS_OUT)/counter/bad/counter.log 2>&1; \
+	$(call expect_fail,$(CHECKS_OUT)/counter/bad/counter.log,^event-counter FAIL)
