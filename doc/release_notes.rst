@@ -72,9 +72,10 @@ Known limitations
   process corner, and the timing models were not compared arc by arc with the levels'
   own timing.
 - Mutant survivors: the cluster's 18 (a tile's root clock gate kept open) was judged
-  harmless by argument only (run F3), and the tile's 27 needs 2^20 beats. The cluster's 4,
-  91, 98 and 106 were proved equivalent after the release, by ``make mutant-proofs`` (run
-  F4), whose proofs model the clock gate as an enable and the SRAM by free values.
+  harmless by argument only (run F3). After the release, the cluster's 4, 91, 98 and 106
+  were proved equivalent by ``make mutant-proofs`` (run F4), whose proofs model the clock
+  gate as an enable and the SRAM by free values, and the tile's 27, which needs 2^20 beats,
+  was killed by a long run of the event counter alone, ``make counter-test`` (run F5).
 - OpenROAD's own design-rule checker, run over the whole die, gives about 340 markers on
   each level (run S7), where the router's own check gives none and the sign-off's routing
   and drc checks pass.

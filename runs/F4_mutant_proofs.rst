@@ -77,6 +77,7 @@ What stays
 - 18 (the tile's root clock gate kept open by ``~rst_n`` stuck at 1, lane 2) still rests on
   F3's argument. The proof needs the whole tile twice, with the top's slice around it, which
   was not attempted.
-- The tile's 27 (bit 26 of the event counter's sum) needs at least 2^20 beats, as F3 states.
+- The tile's 27 (bit 26 of the event counter's sum) needs at least 2^20 beats, as F3 states;
+  run F5 kills it with a long run of the counter alone.
 - The proofs model the clock gate as an enable and the SRAM by free values; both models are
   stated above and in the scripts, and neither was proved against the kit's cells.

@@ -70,7 +70,8 @@ The test command is `make ci` (18 minutes on commit 02fd1a4, from a clean checko
 empty HOME). It places the tile, then runs side by side the function checks of both levels
 through the sign-off command (lock, design, testbench, coverage, mutants), the tile's
 floorplan and scan check, its equivalence with the RTL, the four-state reset check, the scan
-flush, the mutant proofs, and the early sign-off of both placed levels.
+flush, the event counter's long run, the mutant proofs, and the early sign-off of both
+placed levels.
 
 | target | does |
 |---|---|
@@ -114,7 +115,8 @@ Closed:
   (C10, DR-15).
 - Every own script on the routed levels, the idle ratio on the same layouts, and the
   hand-off views of both levels with the read-back of the top's (S24).
-- The mutant survivors 4, 91, 98 and 106 proved equivalent (F4).
+- The mutant survivors 4, 91, 98 and 106 proved equivalent (F4); the tile's 27 killed by a
+  long run of the event counter, `make counter-test` (F5).
 
 Open:
 
@@ -129,6 +131,7 @@ Open:
   each level (end-of-line keep-out and spacing on M3 to M5), where the router's check gives
   none; sign-off's routing check is the one that counts (S7).
 - Mutant survivors: the cluster's 18 (a tile's root clock gate kept open) changes no output
-  by argument only (F3), since its proof needs the whole tile twice; the tile's 27 needs 2^20
-  beats. The proofs of F4 model the clock gate as an enable and the SRAM by free values.
-  Both bars are met.
+  by argument only (F3), since its proof needs the whole tile twice. The proofs of F4 model
+  the clock gate as an enable and the SRAM by free values. The tile's 27 is killed only by
+  the event counter's own long run (F5), not by the testbench that sign-off draws with. Both
+  bars are met.
