@@ -13,8 +13,14 @@ CHECKS_SRAM_MODEL := tb/models/fakeram7_256x32.sv
 CHECKS_SRAM_LEF := $(FLOW_HOME)/platforms/asap7/lef/fakeram7_256x32.lef
 CHECKS_TILE_LEF ?= build/abstract_lane/dfe_lane.lef
 CHECKS_LAYOUT = build/$(LEVEL)/layout
-XCHECK_NETLIST ?= build/$(LEVEL)/synth/$(LEVEL).v
-CHECKS_MACRO_LEFS = $(if $(filter dfe_cluster,$(LEVEL)),$(CHECKS_TILE_LEF) $(CHECKS_SRAM_LEF))
+# LEVEL is a build folder: dfe_lane, dfe_cluster, or dfe_cluster16, the top dfe_cluster at 16 lanes
+CHECKS_TOPS := dfe_cluster dfe_cluster16
+is_top = $(filter $(CHECKS_TOPS),$(1))
+LEVEL_MODULE = $(if $(call is_top,$(LEVEL)),dfe_cluster,$(LEVEL))
+XCHECK_NETLIST ?= build/$(LEVEL)/synth/$(LEVEL_MODULE).v
+CHECKS_MACRO_LEFS = $(if $(call is_top,$(LEVEL)),$(CHECKS_TILE_LEF) $(CHECKS_SRAM_LEF))
+# the derivative's settings are the 13-lane top's, with its own file read after them
+CHECKS_CONFIG = $(if $(filter dfe_cluster16,$(LEVEL)),flow/dfe_cluster/config.mk) flow/$(LEVEL)/config.mk
 
 .PHONY: fpcheck fpcheck-bad xcheck xcheck-bad scan-sim scan-sim-bad check-models
 
@@ -53,7 +59,7 @@ check-models: $(CHECKS_OUT)/cells/cells.f
 fpcheck:
 	mkdir -p $(CHECKS)
 	LEVEL=$(LEVEL) PLACED_DEF=$(CHECKS_LAYOUT)/3_place.def FLOORPLAN_DEF=$(CHECKS_LAYOUT)/2_floorplan.def \
-		CONFIG=flow/$(LEVEL)/config.mk MACRO_LEFS="$(CHECKS_MACRO_LEFS)" \
+		CONFIG="$(CHECKS_CONFIG)" MACRO_LEFS="$(CHECKS_MACRO_LEFS)" \
 		$(OPENROAD_BATCH) scripts/fpcheck.tcl > $(CHECKS)/fpcheck.log 2>&1; \
 	$(call expect_pass,$(CHECKS)/fpcheck.log,PASS)
 
@@ -73,14 +79,14 @@ fpcheck-bad:
 	$(call expect_fail,$(CHECKS_OUT)/dfe_lane/bad/fpcheck_clock_gate.log,^FAIL  clock gate test enables .*SE from fault_tie)
 
 # four-state reset of the synthesized netlist
-XCHECK_SOURCES = $(if $(filter dfe_cluster,$(LEVEL)),$(CHECKS_SRAM_MODEL) build/dfe_lane/synth/dfe_lane.v) $(XCHECK_NETLIST)
+XCHECK_SOURCES = $(if $(call is_top,$(LEVEL)),$(CHECKS_SRAM_MODEL) build/dfe_lane/synth/dfe_lane.v) $(XCHECK_NETLIST)
 CHECKS_LANES_OF = $$(sed -n 's/^ *input \[\([0-9]*\):0\] ffe_valid;/\1/p' $(1) | head -1)
 
 xcheck: $(CHECKS_OUT)/cells/cells.f
 	$(require_simulator)
 	@for file in $(XCHECK_SOURCES); do test -f $$file || { echo "xcheck: FAIL, no $$file"; exit 1; }; done
 	mkdir -p $(CHECKS)
-	$(if $(filter dfe_cluster,$(LEVEL)), \
+	$(if $(call is_top,$(LEVEL)), \
 		$(call simulate,xcheck_cluster,-GLANES=$$(( $(call CHECKS_LANES_OF,$(XCHECK_NETLIST)) + 1 )) -f $< $(XCHECK_SOURCES) tb/xcheck_cluster.sv), \
 		$(call simulate,xcheck_lane,-f $< $(XCHECK_SOURCES) tb/xcheck_lane.sv)) \
 		> $(CHECKS)/xcheck.log 2>&1; \
@@ -98,15 +104,15 @@ xcheck-bad: $(CHECKS_OUT)/cells/cells.f
 $(CHECKS_OUT)/%/scan/chains.f $(CHECKS_OUT)/%/scan/netlist.v: build/%/layout/$(CHECKS_STAGE).def scripts/scan_export.tcl scripts/scan_trace.tcl
 	mkdir -p $(@D)
 	PLACED_DEF=$< CHAINS_FILE=$(@D)/chains.f NETLIST_OUT=$(@D)/netlist.v \
-		MACRO_LEFS="$(if $(filter dfe_cluster,$*),$(CHECKS_TILE_LEF) $(CHECKS_SRAM_LEF))" \
-		TILE_CHAINS=$(if $(filter dfe_cluster,$*),$(CHECKS_OUT)/dfe_lane/scan/chains.f) \
+		MACRO_LEFS="$(if $(call is_top,$*),$(CHECKS_TILE_LEF) $(CHECKS_SRAM_LEF))" \
+		TILE_CHAINS=$(if $(call is_top,$*),$(CHECKS_OUT)/dfe_lane/scan/chains.f) \
 		$(OPENROAD_BATCH) scripts/scan_export.tcl > $(@D)/export.log 2>&1 || { tail -5 $(@D)/export.log; exit 1; }
 	grep '^scan:' $(@D)/export.log
 
 # the top's chains pass the tiles, whose own chain is traced first
-$(CHECKS_OUT)/dfe_cluster/scan/chains.f: $(CHECKS_OUT)/dfe_lane/scan/chains.f
+$(foreach top,$(CHECKS_TOPS),$(CHECKS_OUT)/$(top)/scan/chains.f): $(CHECKS_OUT)/dfe_lane/scan/chains.f
 
-SCAN_SOURCES = $(if $(filter dfe_cluster,$(LEVEL)),+define+CLUSTER $(CHECKS_SRAM_MODEL) $(CHECKS_OUT)/dfe_lane/scan/netlist.v)
+SCAN_SOURCES = $(if $(call is_top,$(LEVEL)),+define+CLUSTER $(CHECKS_SRAM_MODEL) $(CHECKS_OUT)/dfe_lane/scan/netlist.v)
 
 scan-sim: $(CHECKS_OUT)/cells/cells.f $(CHECKS)/scan/chains.f $(CHECKS)/scan/netlist.v
 	$(require_simulator)

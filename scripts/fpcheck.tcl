@@ -30,10 +30,13 @@ proc plain {name} {
 set level $::env(LEVEL)
 set placed_def $::env(PLACED_DEF)
 set floorplan_def $::env(FLOORPLAN_DEF)
-set config_file $::env(CONFIG)
+# the level's flow settings: one file, or several read in order, a later one overriding an earlier
+set config_files $::env(CONFIG)
+# the two tops: dfe_cluster, and dfe_cluster16, the same top at 16 lanes in its own build folder
+set is_top [string match dfe_cluster* $level]
 
 # inputs
-set missing [lmap file [list $placed_def $floorplan_def $config_file] {
+set missing [lmap file [concat [list $placed_def $floorplan_def] $config_files] {
     if {[file exists $file]} continue
     set file
 }]
@@ -44,7 +47,7 @@ foreach lef $macro_lefs {
     }
 }
 check [expr {[llength $missing] == 0}] inputs \
-    [expr {[llength $missing] ? "missing [join $missing {, }]" : "$placed_def, $floorplan_def, $config_file"}]
+    [expr {[llength $missing] ? "missing [join $missing {, }]" : "$placed_def, $floorplan_def, [join $config_files {, }]"}]
 if {[llength $missing]} {
     finish
 }
@@ -80,13 +83,15 @@ proc level_of {layer_name} {
 
 # flow settings
 set settings [dict create]
-set channel [open $config_file]
-foreach line [split [read $channel] \n] {
-    if {[regexp {^\s*(?:export\s+)?(\w+)\s*[:?]?=\s*(.*?)\s*$} $line -> name value]} {
-        dict set settings $name $value
+foreach config_file $config_files {
+    set channel [open $config_file]
+    foreach line [split [read $channel] \n] {
+        if {[regexp {^\s*(?:export\s+)?(\w+)\s*[:?]?=\s*(.*?)\s*$} $line -> name value]} {
+            dict set settings $name $value
+        }
     }
+    close $channel
 }
-close $channel
 
 proc setting {name} {
     expr {[dict exists $::settings $name] ? [dict get $::settings $name] : ""}
@@ -217,6 +222,9 @@ proc port_names {pattern} {
         }
     }
     return $names
+}
+if {$is_top} {
+    report info lanes "[llength [port_names {ffe_valid*}]], one for each ffe_valid port"
 }
 
 # pins of a group on one edge and on the given layers; returns the offenders
@@ -443,7 +451,7 @@ foreach port $scan_inputs {
     } elseif {[dict get $chain end] ne $out_port} {
         lappend chain_errors "$port ends at [dict get $chain end]"
     }
-    if {$level eq "dfe_cluster"} {
+    if {$is_top} {
         set lane_count [expr {$expected - 1}]
         set tile_ok [expr {$index < $lane_count ? [llength $blocks] == 1 && [regexp "g_lane\\\\?\\\[$index\\\\?\\\]" [lindex $blocks 0]] \
             : [llength $blocks] == 0}]

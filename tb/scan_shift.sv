@@ -128,6 +128,9 @@ module scan_shift #(
     begin
       int failed;
       failed = 0;
+`ifdef CLUSTER
+      $display("scan-sim: %0d chains, one through each of %0d lanes and one in the top", CHAINS, CHAINS - 1);
+`endif
       for (int chain = 0; chain < CHAINS; chain++) begin
         $display("scan-sim: chain %0d, %0d flops, %s, %0d of %0d bits wrong", chain, length[chain],
           invert[chain] ? "inverting" : "not inverting", mismatches[chain], compared[chain]);

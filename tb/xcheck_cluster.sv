@@ -151,6 +151,7 @@ module xcheck_cluster #(
     ffe_valid = '0;
     repeat (8) @(negedge clk);
 
+    $display("xcheck: %0d lanes", LANES);
     $display("xcheck: %0d clk cycles after reset, %0d with X on fec_valid, %0d pclk cycles with X on apb_pready or apb_pslverr, %0d valid beats out",
       checked, unknown_fec, unknown_apb, valid_beats);
     $display("xcheck: %0d clk cycles with X on fec_symbols (not a control output)", unknown_data);

@@ -1,7 +1,8 @@
 include $(DESIGN_CONFIG)
 include tools/tools.mk
 
-OUT := build/$(DESIGN)
+# a level's configuration may name another folder, as a derivative of the same top does
+OUT ?= build/$(DESIGN)
 export DESIGN
 export SDC
 export NETLIST := $(OUT)/synth/$(DESIGN).v

@@ -26,6 +26,8 @@ export ROUTING_ADJUSTMENT := 0.25
 
 # clock tree: trunk and tree by hand on the upper layers, the tree builder below each lane root
 export CLOCK_LAYERS := M6-M7
+# repeaters on the trunk and the tree's hops at most this far apart, in um
+export CLOCK_HOP := 100
 export CLOCK_SKEW := 25
 export CLOCK_SLEW := 50
 export CLOCK_STRIP_LAG := 0

@@ -61,7 +61,7 @@ foreach iterm [$clock_net getITerms] {
 set trunk_cell BUFx16f_ASAP7_75t_L
 set tree_cell BUFx12f_ASAP7_75t_L
 set root_cell BUFx8_ASAP7_75t_L
-set longest_hop [expr {round(100 * $dbu)}]
+set longest_hop [expr {round($::env(CLOCK_HOP) * $dbu)}]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set core [$block getCoreArea]
 set trunk_y [expr {[$core yMin] + 14 * $row_height}]
