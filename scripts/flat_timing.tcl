@@ -243,4 +243,30 @@ if {$mode eq "func"} {
     tee -file $report_dir/paths.rpt -append -quiet {report_clock_latency -digits 1}
 }
 
+
+# the far lane's control paths, which run the length of the row from the west block: worst slack
+# through the tile's pins of each group, setup at SS and hold at both corners
+set far_tile "g_lane\[[expr {$lanes - 1}]\].u_lane"
+foreach {label pattern} {"register bus in" cfg_* "register bus out" sts_* "clock enable" clk_en reset rst_n \
+        "scan in" scan_in "scan out" scan_out} {
+    set pins [get_pins -quiet $far_tile/$pattern]
+    if {![llength $pins]} {
+        check 0 "far lane $label" "no pin $far_tile/$pattern"
+        continue
+    }
+    set results {}
+    foreach kind [expr {$corner eq "SS" ? {max min} : {min}}] {
+        set worst ""
+        foreach path [find_timing_paths -through $pins -path_delay $kind -group_path_count 1 -endpoint_path_count 1] {
+            set slack [get_property $path slack]
+            if {$worst eq "" || $slack < $worst} {
+                set worst $slack
+            }
+        }
+        lappend results [expr {$kind eq "max" ? "setup" : "hold"}] \
+            [expr {$worst eq "" ? "no timed path" : "[ps $worst] ps"}]
+    }
+    report info "far lane $label" "[string map {\\ {}} $far_tile]/$pattern, [llength $pins] pins, [join [lmap {kind value} $results {string cat $kind " " $value}] {, }]"
+}
+
 finish

@@ -2,8 +2,11 @@ ifndef synthesize
 include tools/tools.mk
 endif
 
-OWN_SIGNOFF := build/own_signoff
-SIGNOFF_TOP := build/dfe_cluster/layout/6_final
+# TOP names the top's build (dfe_cluster, or the derivative dfe_cluster16); the derivative's reports
+# stay in its own folder
+TOP ?= dfe_cluster
+OWN_SIGNOFF := $(if $(filter dfe_cluster,$(TOP)),build/own_signoff,build/$(TOP)/own_signoff)
+SIGNOFF_TOP := build/$(TOP)/layout/6_final
 SIGNOFF_TILE := build/dfe_lane/layout/6_final
 SIGNOFF_SDC := constraints/dfe_cluster.sdc
 SIGNOFF_CELL_MODELS := build/checks/cells/cells.f
@@ -114,3 +117,24 @@ idle-power-bad: $(IDLE_POWER)/result/ratio.txt $(IDLE_POWER)/bad/idle_awake.vcd
 	good=$$(cut -d' ' -f1 $(IDLE_POWER)/result/ratio.txt); bad=$$(cut -d' ' -f1 $(IDLE_POWER)/bad/ratio.txt); \
 	echo "ratio with every lane stopped $$good, with lane 0 awake $$bad"; \
 	awk -v good=$$good -v bad=$$bad 'BEGIN { exit !(bad > good) }' || { echo "$@: the awake lane did not raise the ratio"; exit 1; }
+
+# delay cells and buffers between the sample ports and each tile's sample pins, by lane; a report
+# for the clock distribution's records, with no limit
+.PHONY: sample-cells
+sample-cells:
+	mkdir -p $(OWN_SIGNOFF)/sample_cells
+	MACRO_LEFS="build/abstract_lane/dfe_lane.lef $(FLOW_HOME)/platforms/asap7/lef/fakeram7_256x32.lef" \
+		TOP_DEF=$(SIGNOFF_TOP).def openroad -no_init -no_splash -exit scripts/sample_cells.tcl \
+		> $(OWN_SIGNOFF)/sample_cells/sample_cells.log 2>&1; \
+	status=$$?; grep -v '^\[' $(OWN_SIGNOFF)/sample_cells/sample_cells.log; \
+	if [ $$status -ne 0 ] || ! grep -qx 'sample-cells PASS' $(OWN_SIGNOFF)/sample_cells/sample_cells.log; then \
+		echo "$@: FAIL (see $(OWN_SIGNOFF)/sample_cells/sample_cells.log)"; exit 1; fi
+
+# the tile's own layout holds no tile, so no sample pin can be traced
+.PHONY: sample-cells-bad
+sample-cells-bad:
+	mkdir -p $(OWN_SIGNOFF)/sample_cells/bad
+	MACRO_LEFS="build/abstract_lane/dfe_lane.lef $(FLOW_HOME)/platforms/asap7/lef/fakeram7_256x32.lef" \
+		TOP_DEF=$(SIGNOFF_TILE).def openroad -no_init -no_splash -exit scripts/sample_cells.tcl \
+		> $(OWN_SIGNOFF)/sample_cells/bad/sample_cells.log 2>&1; \
+	$(call own_fail,$(OWN_SIGNOFF)/sample_cells/bad/sample_cells.log,^sample-cells FAIL)
