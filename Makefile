@@ -44,8 +44,9 @@ bench-cluster:
 	signoff run signoff/$(TOP).toml -j $(SIGNOFF_CORES) --only lock,design,bench --out build/bench_run_$(TOP_TAG)
 function-lane:
 	signoff run signoff/dfe_lane.toml -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out build/function_lane
+FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 function-cluster:
-	signoff run signoff/$(TOP).toml -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out build/function_$(TOP_TAG)
+	signoff run signoff/$(TOP).toml -j $(SIGNOFF_CORES) --only $(FUNCTION_CHECKS) --out build/function_$(TOP_TAG)
 
 include scripts/checks.mk
 include scripts/signoff.mk
@@ -60,7 +61,15 @@ ci:
 	$(MAKE) place-lane
 	$(MAKE) -j 4 ci-function ci-lane-checks ci-early mutant-proofs
 
-ci-function: function-lane function-cluster
+# the derivative's function follows the 13-lane top's, never beside its mutant check, which holds
+# about 33 GB at 16 lanes; its own mutant check runs in its sign-off only, since it would take CI past
+# its time
+ci-function: function-lane ci-function-tops
+
+.PHONY: ci-function-tops
+ci-function-tops:
+	$(MAKE) function-cluster
+	$(MAKE) function-cluster TOP=dfe_cluster16 FUNCTION_CHECKS=lock,design,bench,coverage
 
 ci-lane-checks:
 	$(MAKE) fpcheck LEVEL=dfe_lane

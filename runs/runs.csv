@@ -55,3 +55,5 @@ S24,2026-12-20,6d8cc12,dfe_cluster,make signoff on a fresh clone: the top's whol
 S24,2026-12-20,6d8cc12,both,make own-checks (in make signoff) and make handoff in the same clone,0.0539,0.000,0.0045,,,500359,,all own scripts pass: flat setup +53.9 ps; flat hold FF +4.5 ps; skew 78.8 ps SS (70.1 registers) and 47.0 ps FF; SLVT 2.13%; idle 2.27%; every hand-off view built (133 s); read-back setup +179.3 ps SS and hold +24.2 ps FF
 F5,2026-12-21,d04f498,dfe_lane,event counter long run (make counter-test),,,,,,,,1052672 beats of 64 events pass; the tile's mutant 27 as the bad input fails with 4097 mismatches
 R1,2026-12-21,6d8cc12,both,layouts of release 1.0 rebuilt on a fresh clone (make final-lane; make final-cluster),,,,,,,,SHA-256 of both levels' DEF and GDS kept as the reference in runs/release_1_0_layouts.sha256; equal to S24's and to C10/C11's
+C12a,2026-12-21,uncommitted,dfe_cluster16,final (first layout of the 16-lane derivative; repeaters 100 um apart),,,,,,,,tiles' clock pins 545-554 ps early at SS; 16780 delay cells at the sample pins
+C12,2026-12-21,e5fe630,dfe_cluster16,final (repeaters 112 um apart),0.0969,0.000,0.0167,,,,,top's ECO survey in func; tiles' clock pins 521-535 ps early at SS; 16433 delay cells at the sample pins; flat setup +53.9 ps; flat hold FF +13.6 ps; skew 94.5 ps SS with memories (83.5 registers)
