@@ -2,12 +2,13 @@
 Praxidike-DFE integration
 ==========================
 
-``dfe_cluster`` is a hard macro that resolves PAM4 symbols for LANES SerDes lanes. It
-sits between the lanes' FFE partitions, which feed its south edge, and the FEC, which
-takes its north edge. Its west edge carries the clocks, resets, APB port and scan.
-These notes give what the chip needs to connect and run it. Port and register details
-are in the *Praxidike-DFE interface* document, and the function in the *Praxidike-DFE
-specification*.
+``dfe_cluster`` is a hard macro that resolves PAM4 symbols for LANES SerDes lanes. One RTL
+gives two configurations, ``dfe_cluster`` itself with 13 lanes (release 1.0) and
+``dfe_cluster16`` with 16 lanes (see `Configurations`_). The macro sits between the lanes'
+FFE partitions, which feed its south edge, and the FEC, which takes its north edge. Its
+west edge carries the clocks, resets, APB port and scan. These notes give what the chip
+needs to connect and run it. Port and register details are in the *Praxidike-DFE
+interface* document, and the function in the *Praxidike-DFE specification*.
 
 Clocks
 ======
@@ -65,9 +66,10 @@ APB usage
 
 Lane j's registers lie at ``j * 0x1000`` plus the offset of the register. The bridge
 serves one access at a time with a variable number of wait states, so the master must
-always wait for ``apb_pready``. Errors are signalled with ``apb_pslverr`` for a lane at
-or above LANES, an unmapped offset, a write to a read-only register and any access
-while the main domain is in reset. Byte strobes are honoured on all writes. ``apb_pprot`` is not used.
+always wait for ``apb_pready``. Errors are signalled with ``apb_pslverr`` for a lane at or
+above LANES (only at 13 lanes), an unmapped offset, a write to a read-only register and
+any access while the main domain is in reset. Byte strobes are honoured on all writes.
+``apb_pprot`` is not used.
 
 Commands are written to ``COMMAND`` and take effect even on a lane whose clock is
 stopped. Histogram bins may be read at any time. While the histogram counts, each bin
@@ -131,6 +133,22 @@ Pins
 Lanes are placed from west to east in lane order, so the FFE and FEC partitions of lane
 j should face tile j. The exact pin positions are in the LEF.
 
+.. list-table:: Outline and signal pins
+   :header-rows: 1
+
+   * - Item
+     - ``dfe_cluster``
+     - ``dfe_cluster16``
+   * - die
+     - 1,030.608 x 187.380 um
+     - 1,258.704 x 187.380 um
+   * - south and north pins
+     - 8,346
+     - 10,272
+   * - west pins
+     - 125
+     - 131
+
 .. figure:: images/dfe_lane.png
    :width: 200
    :alt: dfe_lane, routed
@@ -147,6 +165,10 @@ and was signed off with the supply fed at the strap points under a 16 um pad at 
 bump. Static IR drop measured from the bumps is at most 3% at TT (1.0% inside a tile
 and 2.0% at the top, with 2 mW assumed for each SRAM). Any drop ahead of the bumps
 belongs to the chip. The block uses all routing layers up to M9 over its whole area.
+
+``dfe_cluster16`` has the same grid, bump pitch and drop shares over its 16 tiles and 16
+SRAMs, with feed points generated from its own routed layout. Its power and IR drop are
+not yet given in these notes.
 
 Scan
 ====
@@ -170,7 +192,12 @@ at 100 MHz, and ``scan_en`` must be 0 in mission mode.
 
 The tile's chain holds its 4,071 flops. Chain j of the top holds lane j's strip flops and
 then the tile's chain, between 4,300 and 4,450 flops, and chain LANES holds the 95 ``pclk``
-flops, as counted by ``make scan-sim`` on the placed top. The SRAMs are not on any chain.
+flops, as counted by ``make scan-sim`` on the placed 13-lane top. The SRAMs are not on any
+chain.
+
+``dfe_cluster16`` has 17 chains. As counted by ``make scan-sim`` on its routed layout C12,
+chain 0 holds 4,423 flops (with the west block's main-domain flops), chains 1 to 15 hold
+4,321 or 4,322, and chain 16 holds the 95 ``pclk`` flops.
 
 Idle
 ====
@@ -188,6 +215,34 @@ return in the same cycle, with the coefficients it held when it stopped. Clear
 ``lms_freeze`` once the link carries data again. Registers, status and bins stay
 accessible throughout.
 
+Configurations
+==============
+
+Both configurations have the same ports, registers, pin order, port budgets and
+behaviour, and differ only in the lane count. A chip should take the configuration whose
+lane count divides its own, so that no lane is left unused. A chip of 512 lanes therefore
+takes 32 copies of ``dfe_cluster16``. At 13 lanes it would need 40 clusters, with 8 lanes
+unused, 8 more APB ports and clock entries, and 7.72 mm^2 of die against 7.55 mm^2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - ``dfe_cluster``
+     - ``dfe_cluster16``
+   * - lanes
+     - 13
+     - 16
+   * - lane windows
+     - 0x0000 to 0xCFFF
+     - 0x0000 to 0xFFFF
+   * - scan chains
+     - 14
+     - 17
+   * - SRAMs
+     - 13
+     - 16
+
 Hand-off views
 ==============
 
@@ -198,7 +253,8 @@ target never rebuilds them. It fails if a database, its extraction or its layout
 missing, if a layout is older than its database, or if any view is missing, empty or fails
 its check. Each folder also holds a ``MANIFEST`` with the name, size in bytes and SHA-256
 checksum of every view. The tile's abstract and models are the ones with which the top was
-built and timed.
+built and timed. The views of ``dfe_cluster16`` carry that cell name, while the module
+inside its netlists and constraints is still ``dfe_cluster``.
 
 .. list-table::
    :header-rows: 1
@@ -259,7 +315,7 @@ Layout
 ------
 
 For the top, the layout is the merged GDS that holds the tiles' own layout. The kit has no
-layout for its SRAMs, so each of the 13 SRAMs is an empty cell of the SRAM's name and must
+layout for its SRAMs, so each SRAM (13 or 16) is an empty cell of the SRAM's name and must
 be replaced by the memory's layout at the chip.
 
 Abstract
@@ -320,11 +376,11 @@ SPEF of the level is read at SS, TT and FF. The top's model reads the tile's mod
 same corner and the SRAM's typical view. The models hold no power figures.
 
 Port budgets count from each clock's mean arrival at the level's registers, which a model
-cannot carry. The arrival files give that arrival for each clock in ps (for example
-``clk 692.7 ps`` for the top at SS). A parent that times a model must clock the registers
-at the ports, or a virtual clock for them, at that arrival. Timed against the bare clock
-edge, the top's inputs miss hold and its outputs miss setup by about the insertion delay
-(run H1).
+cannot carry. The arrival files give that arrival for each clock in ps (for example ``clk
+692.7 ps`` for ``dfe_cluster`` at SS). A parent that times a model must clock the
+registers at the ports, or a virtual clock for them, at that arrival. Timed against the
+bare clock edge, the top's inputs miss hold and its outputs miss setup by about the
+insertion delay (run H1).
 
 The model leaves out path exceptions that are given with ``-to``. The func model therefore
 keeps the arcs to ``scan_out``, which the func constraints declare false, and the parent
@@ -386,8 +442,8 @@ timed at the specification's port budgets (run H1).
        routed level at SS without a warning.
      - Timing of the level with the written files.
 
-At the mean arrival, the read-back met setup and hold at both corners, with a worst setup
-slack of 180.6 ps at SS and a worst hold slack of 16.9 ps at FF. On the ``ffe_data``
-inputs it reads hold about 20 ps better than the top's own timing, because the top's
-constraints launch inputs at the early arrival of their reference register rather than at
-the mean (run H1).
+At the mean arrival, the read-back of ``dfe_cluster`` met setup and hold at both corners,
+with a worst setup slack of 180.6 ps at SS and a worst hold slack of 16.9 ps at FF. On the
+``ffe_data`` inputs it reads hold about 20 ps better than the top's own timing, because
+the top's constraints launch inputs at the early arrival of their reference register
+rather than at the mean (run H1).

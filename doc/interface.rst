@@ -4,8 +4,9 @@ Praxidike-DFE interface
 
 The cluster ``dfe_cluster`` takes FFE samples on its south edge, returns Gray-coded
 PAM4 symbols on its north edge and is programmed over an APB4 port on its west edge. It
-is built from LANES copies of the lane tile ``dfe_lane``. This document gives what is
-seen at the ports and registers of both levels. The function behind them is given in
+is built from LANES copies of the lane tile ``dfe_lane``, with LANES = 13 in release 1.0
+and LANES = 16 in the derivative ``dfe_cluster16``. This document gives what is seen at
+the ports and registers of both levels. The function behind them is given in
 the *Praxidike-DFE specification*.
 
 Cluster ports
@@ -123,6 +124,25 @@ Cluster ports
      - ``clk`` for bits 0 to LANES - 1, ``pclk`` for bit LANES
      - west
      - scan chains
+
+.. list-table:: Port ranges of the two configurations
+   :header-rows: 1
+
+   * - Port
+     - 13 lanes
+     - 16 lanes
+   * - ``ffe_data``
+     - [6655:0]
+     - [8191:0]
+   * - ``ffe_valid``, ``fec_valid``
+     - [12:0]
+     - [15:0]
+   * - ``fec_symbols``
+     - [1663:0]
+     - [2047:0]
+   * - ``scan_in``, ``scan_out``
+     - [13:0]
+     - [16:0]
 
 Sample k of lane j is ``ffe_data[512j + 8k +: 8]`` (8-bit two's complement, sample 0
 earliest in time), and its symbol is ``fec_symbols[128j + 2k +: 2]``. A beat presented
@@ -246,9 +266,9 @@ setup phase (``apb_psel`` high, ``apb_penable`` low) and continues with an acces
 one cycle, together with ``apb_prdata`` and ``apb_pslverr``. ``apb_prdata`` is 0 on
 writes and on errors. ``apb_pprot`` and ``apb_paddr[1:0]`` are ignored.
 
-The bridge answers three kinds of access itself, with ``apb_pslverr`` high and one
-wait state, so ``apb_pready`` is high in the second cycle of the access phase. All other
-accesses go to the main domain and have a variable latency.
+The bridge answers three kinds of access itself (two at 16 lanes), with ``apb_pslverr``
+high and one wait state, so ``apb_pready`` is high in the second cycle of the access
+phase. All other accesses go to the main domain and have a variable latency.
 
 .. list-table::
    :header-rows: 1
@@ -257,7 +277,7 @@ accesses go to the main domain and have a variable latency.
    * - Condition
      - Answered by
      - Timing
-   * - lane field ``apb_paddr[15:12]`` at or above LANES
+   * - lane field ``apb_paddr[15:12]`` at or above LANES (13 lanes only)
      - bridge
      - one wait state
    * - unmapped offset (0x024 to 0x3FC, 0x800 to 0xFFC)
@@ -282,8 +302,11 @@ slot, or the rest of a histogram clear (up to 256 cycles). Software must wait fo
 Address map
 ===========
 
-Lane j has a 4 KB window at ``j * 0x1000``. Within it, registers lie at offsets 0x000 to
-0x020 and histogram bins at 0x400 to 0x7FC. Other offsets are unmapped. For example,
+Lane j has a 4 KB window at ``j * 0x1000``, for j from 0 to LANES - 1. At 13 lanes the
+windows end at 0xCFFF, and an access from 0xD000 to 0xFFFF ends with ``apb_pslverr``. At
+16 lanes they fill the whole 64 KB space, because the 4-bit lane field reaches only lanes
+that exist, so that error cannot occur. Within a window, registers lie at offsets 0x000
+to 0x020 and histogram bins at 0x400 to 0x7FC. Other offsets are unmapped. For example,
 ``THR_STATUS`` of lane 3 is at 0x3014.
 
 Registers

@@ -13,7 +13,8 @@ symbols per lane per cycle, which is 53.125 GBd per lane at 830.08 MHz.
 The top, ``dfe_cluster``, places LANES tiles in one row. It adds an APB4 register port
 on a separate clock, a register bus to all lanes, a clock enable for each lane,
 and one histogram engine with a 256 x 32 SRAM for each lane. LANES is 13, set after the
-first synthesis within the allowed 12 to 16 (see `Size at first synthesis`_).
+first synthesis within the allowed 12 to 16 (see `Size at first synthesis`_). The same RTL
+is also built at 16 lanes as the derivative ``dfe_cluster16`` (see `Configurations`_).
 
 Each tile is a reduced-branch speculative DFE. A tentative slicer names the two likeliest
 levels of each previous symbol, and a two-branch loop resolves all 64 samples within one
@@ -589,8 +590,27 @@ Top outline
 -----------
 
 The top's size follows from the tile's LEF. It is about 40 + 76 x LANES um wide and
-187 um tall, which is 1,030.608 x 187.380 um at 13 lanes, with the tiles at a pitch of
-76.032 um and channels of 9.936 um.
+187 um tall, with the tiles at a pitch of 76.032 um and channels of 9.936 um. Both
+configurations use that pitch and the same south strip and west block.
+
+.. list-table:: Top outline
+   :header-rows: 1
+
+   * - Item
+     - 13 lanes
+     - 16 lanes
+   * - die
+     - 1,030.608 x 187.380 um
+     - 1,258.704 x 187.380 um
+   * - die area
+     - 193,115 um^2
+     - 235,856 um^2
+   * - signal pins on the south and north edges
+     - 8,346
+     - 10,272
+   * - signal pins on the west edge
+     - 125
+     - 131
 
 .. list-table:: Top regions
    :header-rows: 1
@@ -620,11 +640,14 @@ west edge.
 The top routes signals on M1 to M7. Power runs on M8 and M9 over the whole die, with
 stacked vias down to the tiles' M5 straps, and M5 straps over the SRAMs' M4 supply pins.
 Supply enters at bumps on a 50 um grid for each net, with the VDD and VSS grids offset
-by 25 um. Each bump is given to sign-off as the strap points under a 16 um pad.
+by 25 um. Each bump is given to sign-off as the strap points under a 16 um pad. These
+feed points are generated from each configuration's routed layout by one generator and
+are kept with the sign-off configuration for review.
 
 Static IR drop may reach 3% in total and is shared out between the levels, because
 their drops add. The tile is allowed 1.0% and the top 2.0%, with 2 mW assumed for each
-SRAM.
+SRAM. The shares are the same at 16 lanes, where the top's grid covers 16 tiles and 16
+SRAMs.
 
 Clock tree
 ==========
@@ -632,7 +655,38 @@ Clock tree
 ``clk`` enters at the west edge and runs on a buffered trunk to the middle of the tile
 row. From there a balanced binary tree of four levels reaches the lane roots at each
 tile's clock pin. With fewer than 16 lanes the tree keeps its four levels and the
-unused leaves are left out.
+unused leaves are left out, and at 16 lanes every leaf drives a tile.
+
+Repeaters on the trunk and the tree are spaced at most ``CLOCK_HOP`` apart, which is a flow
+setting of each configuration. The 16-lane top uses 112 um instead of 100 um. Its longer
+trunk and first-level hops then keep the 13-lane top's six trunk segments and three
+first-level segments, where 100 um would add one repeater to each and delay every tile's
+clock.
+
+.. list-table:: Clock tree in layouts C11 (13 lanes) and C12 (16 lanes)
+   :header-rows: 1
+
+   * - Item
+     - 13 lanes
+     - 16 lanes
+   * - repeater spacing, at most
+     - 100 um
+     - 112 um
+   * - trunk, west pin to root
+     - 549.6 um, root at x = 539.3 um
+     - 665.9 um, root at x = 653.3 um
+   * - longest hop by level (1 to 4)
+     - 266.1, 152.1, 76.0, 85.3 um
+     - 304.1, 152.1, 76.0, 85.3 um
+   * - tile clock pins at SS
+     - early 457 to 481 ps, late 523 to 550 ps
+     - early 521 to 535 ps, late 596 to 612 ps
+   * - tile clock pins at FF
+     - early 295 to 311 ps, late 338 to 354 ps
+     - early 341 to 351 ps, late 390 to 401 ps
+   * - skew through both levels at SS, memories included
+     - 78.8 ps (run S24)
+     - 94.5 ps (flat timing of C12)
 
 The west block's main-domain flops hang on lane 0's root. They then share the trunk's
 wire delay at all corners, which a delay-matched leaf of cells could not track from SS
@@ -666,6 +720,8 @@ all flops. The SRAMs are not in the chains.
    * - top chain LANES
      - ``pclk``
      - the ``pclk`` flops of the bridge
+
+The top therefore has 14 chains at 13 lanes and 17 at 16 lanes.
 
 Size and power
 ==============
@@ -733,6 +789,38 @@ buffers counted at both levels. After the first synthesis LANES is set, within 1
 to the value that brings the placed cells nearest 450,000. The top's outline then
 follows from that LANES and the tile's LEF.
 
+Configurations
+==============
+
+The RTL is built in two configurations that differ only in LANES. The lane count is a
+constant of the package ``cluster_config_pkg``, which is given once at 13 lanes and once
+at 16 lanes, and each configuration's design description reads one of them. Both
+configurations use the released tile ``dfe_lane``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - LANES
+     - Symbols per cycle
+     - Build folder
+     - Built and signed off by
+   * - ``dfe_cluster`` (release 1.0)
+     - 13
+     - 832
+     - ``build/dfe_cluster``
+     - ``make signoff``
+   * - ``dfe_cluster16``
+     - 16
+     - 1,024
+     - ``build/dfe_cluster16``
+     - ``make signoff16``
+
+Release 1.0 takes the lane count that comes nearest the planned 450,000 placed cells. The
+derivative takes the top of the allowed range, so that clusters of it fill a chip whose
+lane count is a multiple of 16. Its module is still ``dfe_cluster``, and only its hand-off
+views carry the cell name ``dfe_cluster16``.
+
 Verification
 ============
 
@@ -784,7 +872,8 @@ and has a watchdog. The cluster testbench runs ``pclk`` at 5.0 ns.
        ``FIGURE symbols_per_cycle`` as well as the lane figures.
    * - ``registers``
      - The reset value, access and strobes of each field in each lane window, each error
-       response with its timing, and every access to lane fields 13 to 15.
+       response with its timing, and every access to lane fields at or above LANES (13
+       to 15 at 13 lanes, none at 16).
    * - ``coefficients``
      - Coefficients loaded through the registers and read back, with the symbols checked
        against the loaded values.
@@ -823,6 +912,7 @@ and has a watchdog. The cluster testbench runs ``pclk`` at 5.0 ns.
      - Standard-cell power at TT in idle over that in the workload, at most 15%.
 
 ``make signoff`` runs the sign-off command at both levels and all of these checks.
+``make signoff16`` does the same for the 16-lane top with the released tile.
 
 RTL freeze
 ==========
