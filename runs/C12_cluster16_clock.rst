@@ -30,11 +30,20 @@ lane report; 1.0 is the 13-lane top's layout C10):
 Lane  SS 1.0       SS C12a      SS C12       FF 1.0       FF C12a      FF C12
 ====  ===========  ===========  ===========  ===========  ===========  ===========
 0     478 : 547    545 : 623    528 : 604    309 : 352    355 : 405    347 : 395
+1     479 : 547    546 : 624    528 : 604    309 : 352    355 : 405    347 : 396
+2     473 : 541    552 : 631    535 : 612    305 : 348    359 : 410    351 : 401
 3     479 : 548    545 : 623    528 : 604    309 : 352    355 : 405    347 : 396
+4     473 : 542    552 : 632    535 : 612    306 : 350    359 : 410    351 : 400
+5     481 : 550    552 : 630    534 : 610    311 : 354    359 : 410    351 : 400
 6     460 : 527    541 : 619    526 : 602    297 : 340    352 : 402    345 : 394
+7     473 : 541    546 : 624    531 : 607    306 : 349    355 : 405    348 : 397
+8     473 : 541    554 : 633    532 : 608    306 : 349    360 : 410    349 : 398
 9     460 : 527    548 : 627    526 : 602    298 : 341    357 : 407    345 : 394
+10    471 : 539    546 : 625    526 : 602    305 : 348    355 : 405    345 : 394
+11    471 : 539    552 : 631    532 : 608    305 : 348    359 : 409    349 : 398
 12    457 : 523    551 : 630    529 : 606    295 : 338    358 : 408    347 : 396
 13    \-           542 : 620    521 : 596    \-           352 : 402    341 : 390
+14    \-           551 : 631    530 : 606    \-           358 : 408    347 : 396
 15    \-           551 : 630    529 : 605    \-           358 : 408    346 : 395
 ====  ===========  ===========  ===========  ===========  ===========  ===========
 
@@ -51,11 +60,20 @@ on the way (``ffe_valid`` passes the strip's lane enable, so it is left out):
 Lane  1.0     C12a    C12
 ====  ======  ======  ======
 0     682     1,045   1,041
+1     674     1,046   1,020
+2     608     1,084   1,079
 3     832     1,046   1,009
+4     468     1,088   1,075
+5     596     1,097   1,061
 6     6       1,021   964
+7     523     1,087   1,066
+8     515     1,045   1,072
 9     15      1,018   977
+10    483     992     962
+11    479     1,056   1,056
 12    2       1,054   1,048
 13    \-      982     874
+14    \-      1,058   1,056
 15    \-      1,061   1,073
 All   5,883   16,780  16,433
 ====  ======  ======  ======
