@@ -25,8 +25,8 @@ source flow/common/checks.tcl
 read_constraints $::env(BLOCK_SDC)
 read_spef $::env(BLOCK_SPEF)
 
-set design [[ord::get_db_block] getName]
-write_timing_model -library_name ${design}_[string tolower $corner] -cell_name $design $::env(OUTPUT)
+set cell $::env(CELL_NAME)
+write_timing_model -library_name ${cell}_[string tolower $corner] -cell_name $cell $::env(OUTPUT)
 
 # the port budgets count from each clock's mean arrival at the registers, which the model does not
 # carry; it is written beside the model by the helper that the constraints themselves use

@@ -1,14 +1,20 @@
 set platform $::env(FLOW_HOME)/platforms/asap7
 set corner $::env(CORNER)
 set views $::env(VIEWS)
+set design $::env(DESIGN)
 set report_dir $::env(REPORT_DIR)
 
-# a wrapper that instances the top once, with the top's own ports taken from its netlist
-set channel [open $views/dfe_cluster.v]
+# a wrapper that instances the top once, with the top's own ports taken from its netlist, whose
+# module must carry the cell name of the views
+set netlist $views/$design.v
+set channel [open $netlist]
 set ports {}
 set declarations {}
+set module {}
 while {[gets $channel line] >= 0} {
-    if {[regexp {^\s*(input|output)\s+(\[\d+:\d+\]\s+)?(\w+);} $line -> direction range name]} {
+    if {$module eq "" && [regexp {^\s*module\s+(\w+)} $line -> module]} {
+        continue
+    } elseif {[regexp {^\s*(input|output)\s+(\[\d+:\d+\]\s+)?(\w+);} $line -> direction range name]} {
         lappend declarations "  $direction $range$name;"
         lappend ports $name
     } elseif {[regexp {^\s*wire\s} $line]} {
@@ -16,25 +22,39 @@ while {[gets $channel line] >= 0} {
     }
 }
 close $channel
-if {![llength $ports]} {
-    error "no port declarations in $views/dfe_cluster.v"
+if {$module ne $design} {
+    error "$netlist defines the module '$module', not $design"
 }
-set wrapper $report_dir/dfe_cluster_wrapper_$corner.v
+if {![llength $ports]} {
+    error "no port declarations in $netlist"
+}
+set wrapper $report_dir/${design}_wrapper_$corner.v
 set channel [open $wrapper w]
-puts $channel "module dfe_cluster_wrapper ([join $ports {, }]);"
+puts $channel "module ${design}_wrapper ([join $ports {, }]);"
 puts $channel [join $declarations "\n"]
-puts $channel "  dfe_cluster u_cluster ([join [lmap port $ports {string cat . $port ( $port )}] {, }]);"
+puts $channel "  $design u_cluster ([join [lmap port $ports {string cat . $port ( $port )}] {, }]);"
 puts $channel "endmodule"
 close $channel
 
 # the top by its abstract and its model alone, with the buffers that drive its inputs
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 read_lef $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef
-read_lef $views/dfe_cluster.lef
+read_lef $views/$design.lef
 read_liberty [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_INVBUF_RVT_[string toupper $corner]_nldm_2*.lib*]] 0]
-read_liberty $views/dfe_cluster_$corner.lib
+read_liberty $views/${design}_$corner.lib
 read_verilog $wrapper
-link_design dfe_cluster_wrapper
+link_design ${design}_wrapper
+
+# the instance must find its cell in both the abstract and the model, under the same name
+if {[[ord::get_db] findMaster $design] eq "NULL"} {
+    error "$views/$design.lef has no macro $design"
+}
+if {[llength [get_lib_cells -quiet ${design}_$corner/$design]] != 1} {
+    error "$views/${design}_$corner.lib has no cell $design in a library ${design}_$corner"
+}
+if {[get_property [get_cells u_cluster] ref_name] ne $design} {
+    error "the wrapper's instance is not linked to $design"
+}
 
 # clocks at the wrapper's pins; the model carries the derates, so none is set here
 create_clock -name clk -period 1204.7 [get_ports clk]
@@ -69,7 +89,7 @@ foreach {clock budget ports} {
 }
 
 # the mean arrival at the top's registers, from which its port budgets count
-set channel [open $views/dfe_cluster_${corner}_arrival.txt]
+set channel [open $views/${design}_${corner}_arrival.txt]
 set arrivals [dict create]
 while {[gets $channel line] >= 0} {
     if {[regexp {^(\w+) (-?[\d.]+) ps$} $line -> clock arrival]} {
@@ -79,7 +99,7 @@ while {[gets $channel line] >= 0} {
 close $channel
 foreach clock {clk pclk} {
     if {![dict exists $arrivals $clock]} {
-        error "no mean arrival of $clock in $views/dfe_cluster_${corner}_arrival.txt"
+        error "no mean arrival of $clock in $views/${design}_${corner}_arrival.txt"
     }
 }
 

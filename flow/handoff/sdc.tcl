@@ -14,7 +14,16 @@ write_sdc -no_timestamp $::env(OUTPUT).written
 set channel [open $::env(OUTPUT).written]
 set text [read $channel]
 close $channel
+set text [regsub -all -line {^(set_driving_cell) -library \S+ } $text {\1 }]
+
+# the design is named as the configuration's cell, which a derivative's database does not carry
+set design [[ord::get_db_block] getName]
+set cell $::env(CELL_NAME)
+if {$cell ne $design && [regsub -all -line "^current_design $design\$" $text "current_design $cell" text] != 1} {
+    error "the written constraints do not name $design once with current_design"
+}
+
 set channel [open $::env(OUTPUT) w]
-puts -nonewline $channel [regsub -all -line {^(set_driving_cell) -library \S+ } $text {\1 }]
+puts -nonewline $channel $text
 close $channel
 file delete $::env(OUTPUT).written
