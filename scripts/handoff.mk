@@ -26,7 +26,9 @@ handoff_views = $(addprefix $(HANDOFF)/$(1)/$(1),.gds .lef .v _pg.v .spef _func.
 handoff_module = $(if $(filter dfe_cluster16,$(1)),dfe_cluster,$(1))
 
 .PHONY: handoff handoff16 handoff-inputs handoff-readback handoff-readback16 handoff-name-bad
-handoff: $(HANDOFF_LANE)/MANIFEST $(HANDOFF_CLUSTER)/MANIFEST
+# TOP=dfe_cluster16 gives the derivative's views, as handoff16 does
+TOP ?= dfe_cluster
+handoff: $(HANDOFF_LANE)/MANIFEST $(HANDOFF)/$(TOP)/MANIFEST
 handoff16: $(HANDOFF_LANE)/MANIFEST $(HANDOFF_CLUSTER16)/MANIFEST
 handoff-inputs: handoff-inputs-dfe_lane handoff-inputs-dfe_cluster
 
@@ -165,7 +167,7 @@ $(HANDOFF_LANE)/MANIFEST: $(call handoff_views,dfe_lane) $(HANDOFF_LOGS)/dfe_lan
 # the top's abstract and models around a wrapper that instances it once, one session for each corner;
 # the 13-lane top keeps its reports in the folder itself
 handoff_readback_dir = $(HANDOFF)/readback$(if $(filter dfe_cluster,$(1)),,/$(1))
-handoff-readback: $(foreach corner,ss ff,$(call handoff_readback_dir,dfe_cluster)/readback_$(corner).rpt)
+handoff-readback: $(foreach corner,ss ff,$(call handoff_readback_dir,$(TOP))/readback_$(corner).rpt)
 handoff-readback16: $(foreach corner,ss ff,$(call handoff_readback_dir,dfe_cluster16)/readback_$(corner).rpt)
 
 define handoff_readback
