@@ -987,6 +987,9 @@ module dfe_cluster_tb;
     write_reg(2, REG_HIST_BIN + 12'h3FC, 32'h0000_0022);
     foreach (unmapped[r])
       expect_bridge_error(lane_address(2, unmapped[r]), 1'b1);
+    if (LANES >= 16)
+      $display("registers: missing_lane_test not run, since at %0d lanes every value of the 4-bit lane field names a lane",
+               LANES);
     for (int field = LANES; field < 16; field++)
       missing_lane_test(field);
     for (int k = 0; k < 4; k++) begin
@@ -1063,6 +1066,18 @@ module dfe_cluster_tb;
       quiesce(adapt[k]);
     foreach (adapt[k])
       check_status(adapt[k]);
+
+    // every lane at one of the small steps, which leave the low bits of each update in the sum;
+    // the workload adapts at steps 4 to 6 only
+    quiesce_all();
+    for (int lane = 0; lane < LANES; lane++) begin
+      write_reg(lane, REG_CTRL, CTRL_LANE_EN | (32'(lane % 4) << 4));
+      traffic[lane] = TRAFFIC_FULL;
+    end
+    clk_cycles(300);
+    quiesce_all();
+    for (int lane = 0; lane < LANES; lane++)
+      check_status(lane);
   endtask
 
   // Speculation corners for h1 = 20, pre = 10 and thresholds -52, 0, 48. Samples at 0 make the loop
