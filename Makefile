@@ -61,9 +61,9 @@ ci:
 	$(MAKE) place-lane
 	$(MAKE) -j 4 ci-function ci-lane-checks ci-early mutant-proofs
 
-# the derivative's function follows the 13-lane top's, never beside its mutant check, which holds
-# about 33 GB at 16 lanes; its own mutant check runs in its sign-off only, since it would take CI past
-# its time
+# the derivative's function follows the 13-lane top's and never runs beside a mutant check, since the
+# 16-lane check alone holds up to about 42 GB over its processes; that check runs in the derivative's
+# sign-off only, since it would take CI past its time
 ci-function: function-lane ci-function-tops
 
 .PHONY: ci-function-tops
