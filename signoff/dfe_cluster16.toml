@@ -2,6 +2,9 @@
 # with the released tile, in its own build folder
 include = ["signoff/dfe_cluster16.limits.toml", "signoff/dfe_cluster16.sources.toml"]
 design = "designs/dfe_cluster16.json"
+# the timing audit of the 16-lane top ran past the 60 minutes of the default time-out in run S25
+# (39 minutes at 13 lanes), so every time-out is doubled
+patience = 6
 
 [files]
 synth = "build/dfe_cluster16/synth/dfe_cluster.v"
