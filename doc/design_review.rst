@@ -4,8 +4,9 @@ Design review
 
 The plan was reviewed before design work by reviewers who had no part in it and who
 worked concrete cases through it step by step. Findings DR-13 to DR-15 came later, from
-the layouts' own timing and the sign-off runs. Each finding below has its failing case,
-its fix and the test or run that covers it.
+the layouts' own timing and the sign-off runs, and DR-16 to DR-23 are the risks that the
+16-lane derivative ``dfe_cluster16`` brings. Each finding below has its failing case, its
+fix and the test or run that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -147,3 +148,65 @@ its fix and the test or run that covers it.
        delay too. Moving the strips behind their tiles cut the cells to 3,828 but raised
        the skew to 92.6 ps and left +2.4 ps of flat hold.
      - runs C10 and C10b (record on the sample hold cells)
+   * - DR-16
+     - A 16-lane build would have overwritten the 13-lane top's layout, GDS and supply-sources
+       file, because the flow's folders follow the top's name, which both configurations keep.
+     - high
+     - The level's configuration names its build folder; the derivative builds in
+       ``build/dfe_cluster16`` from its own design description and settings, and the make
+       rules, checks and hand-off rules take the top from ``TOP``.
+     - runs C12 and S25 (``make layout-digests-check`` after both tops were built)
+   * - DR-17
+     - The own scripts read the 13-lane top by path and by the exact name ``dfe_cluster``.
+       With another name the reset check would have simulated the tile's bench and the
+       floorplan check would have had no macro views.
+     - high
+     - One variable names the top's build for every script, both tops count as tops, and
+       each script prints the lane count that it read.
+     - run C12 (``make own-checks TOP=dfe_cluster16``: 16 lanes in every script)
+   * - DR-18
+     - Release 1.0 had no record of its layouts' digests, so a later change to a shared
+       script could have moved its layout unseen.
+     - medium
+     - The DEF and GDS digests of both levels, rebuilt from commit 6d8cc12, are committed
+       before any change of the derivative, and ``make layout-digests-check`` compares a
+       build with them.
+     - runs R1, C12 and S25
+   * - DR-19
+     - Two tops' mutant checks side by side would exceed the machine's 48 GB: the 16-lane
+       check alone holds up to about 42 GB over its processes.
+     - medium
+     - CI runs the derivative's function after the 13-lane top's, without its mutant check,
+       which runs in the derivative's sign-off only.
+     - runs F6 and F7 (``make ci``)
+   * - DR-20
+     - At 16 lanes the bridge's lane-field check is constant, so its mutants would change no
+       output, and the sign-off's own proof of survivors does not run at this size. The draw
+       held exactly the bar, 26 of 30, with a new survivor in lane 14's LMS update.
+     - medium
+     - The cluster testbench ends its coefficients runs with every lane adapting at a small
+       step, which kills that survivor. The lane-field comparison was not drawn.
+     - run F6, ``dfe_cluster_tb +test=coefficients``
+   * - DR-21
+     - Lane 15 sits 1.2 mm from the west block, which drives its register bus, clock enable,
+       reset and scan chain.
+     - medium
+     - None needed beyond the per-lane pipeline of the bus and the reset tree; the far
+       tile's pins are reported in flat timing in both modes.
+     - run C12 (``make flat-timing TOP=dfe_cluster16``, far-lane lines)
+   * - DR-22
+     - The trunk grows by 116 um and the first level of the tree by 38 um, which at 100 um
+       repeater spacing added two stages and about 80 ps of insertion at SS to every tile,
+       and the sample pins' hold cells nearly tripled.
+     - medium
+     - The derivative spaces repeaters up to 112 um and keeps the 13-lane stage count. The
+       rest of the insertion and the hold cells were judged and kept, since the skew leaves
+       no room to move the strips behind their tiles.
+     - runs C12 and S25 (``make flat-timing``, ``make sample-cells``)
+   * - DR-23
+     - The grid and supply sources must carry 16 tiles and 16 SRAMs at 2 mW each within
+       the top's 2% share of drop.
+     - medium
+     - The same grid rules over the longer die; the supply sources are generated from the
+       derivative's routed layout and committed for review.
+     - run S25 (sign-off ``ir``: 1.34% on VDD, 1.41% on VSS)

@@ -2,6 +2,44 @@
 Praxidike-DFE release notes
 =============================
 
+Unreleased: the 16-lane derivative
+==================================
+
+Release 1.1 is to be release 1.0 with the derivative ``dfe_cluster16``: the same RTL with 16
+lanes, the lane count that a 512-lane chip takes in 32 clusters. It is not released yet,
+because its sign-off has not passed in one whole run.
+
+The derivative selects its lane count by its design description, which reads a package of
+16 lanes in place of the 13-lane one, and builds in ``build/dfe_cluster16`` with its own
+settings. Only its clock-tree repeater spacing differs from the 13-lane top's (112 um against
+100 um, run C12). ``make signoff16`` builds it from a clean checkout and signs it off, and
+``make handoff TOP=dfe_cluster16`` writes its views under the cell name ``dfe_cluster16``. The
+tile and the 13-lane top keep their sources, layouts and sign-off: run S25 rebuilt release
+1.0's layouts, and their DEF and GDS matched the reference digests that run R1 took from
+commit 6d8cc12.
+
+Run S25 made ``make signoff16 SIGNOFF_FLAGS=--record`` once on a fresh clone of commit 931d375.
+The tile passed as in S24. The derivative passed 26 checks (setup +96.6 ps at SS, hold +15.3 ps
+at FF, drop 1.41%, 378.59 mW, die 235,856 um2, mutants 26 of 30 and 17 of 20) and failed
+clocks, sdc, constrained and exceptions, whose common timing audit ran past the 60-minute
+time-out. The configuration now doubles the time-outs (commit ee284e9).
+
+Commits after 931d375 extend the cluster testbench's coefficients runs, which kill the
+16-lane draw's survivor 27 (run F6), add the derivative's hand-off rules, double the
+sign-off's time-outs for the derivative, and change records and documents. None changes a
+layout input.
+
+Known limitations of the derivative, beyond release 1.0's:
+
+- Its sample pins hold 16,433 hold delay cells, 2.8 times the 13-lane top's, since the
+  longer clock path's derate counts against the port budgets (run C12).
+- Its skew through the hierarchy is 94.5 ps against 100 ps, set by the histogram engines'
+  internal spread, which the flow does not bound (run C12).
+- The sign-off's analysis of mutant survivors at 16 lanes ran out of memory, so every
+  survivor counted, and the bar was met at 26 of 30 (run S25). The mutant check was not
+  repeated after the testbench's extension, whose kill of survivor 27 was shown by that
+  mutant's own run (run F6).
+
 Release 1.0
 ===========
 

@@ -112,3 +112,23 @@ Flat timing of C12
 
 The first layout was not timed flat. After the change the 13-lane top was rebuilt from synthesis,
 and its DEF and GDS still match release 1.0's reference digests (``make layout-digests-check``).
+
+The far lane
+------------
+
+Lane 15's tile sits 1.2 mm from the west block. ``make flat-timing TOP=dfe_cluster16`` reports
+the worst slack through its control pins in each session (C12, every path timed flat through
+both levels)::
+
+    func SS   register bus in   g_lane[15].u_lane/cfg_*, 46 pins, setup 510.8 ps, hold 163.8 ps
+    func SS   register bus out  g_lane[15].u_lane/sts_*, 72 pins, setup 746.8 ps, hold 50.0 ps
+    func SS   clock enable      g_lane[15].u_lane/clk_en, 1 pins, setup 659.9 ps, hold 395.1 ps
+    func SS   reset             g_lane[15].u_lane/rst_n, 1 pins, setup 499.9 ps, hold 244.5 ps
+    func FF   register bus in   hold 76.3 ps; register bus out hold 21.6 ps; clock enable hold
+              201.1 ps; reset hold 123.2 ps
+    shift SS  scan in           g_lane[15].u_lane/scan_in, 1 pins, setup 7944.1 ps, hold 979.4 ps
+    shift SS  scan out          g_lane[15].u_lane/scan_out, 1 pins, setup 9538.0 ps, hold 273.9 ps
+    shift FF  scan in           hold 487.4 ps; scan out hold 146.4 ps
+
+In func the chain's input is a false path, so it has no timed path there. Every path through
+these pins keeps at least 499 ps of setup at SS and 21 ps of hold at FF.
