@@ -64,17 +64,33 @@ Fix
 ---
 
 The derivative's configuration sets ``patience = 6``, which doubles every time-out (commit
-ee284e9). The four checks were run again on this run's build with their own output folder
-(run S25b below). A whole run with the fix is still to be made.
+ee284e9). Run S25b started the four checks again on this run's build at 09:11, with that
+configuration and an output folder of its own (``signoff run signoff/dfe_cluster16.toml -j 4
+--only clocks,sdc,constrained,exceptions --out build/s25b_timing``). It rebuilt the netlist and
+parasitics that the checks read first, reached the SS timing run at 09:36, and had not
+finished its audit when this record was written. A whole run with the fix is still to be
+made.
 
-Not run
--------
+Own scripts
+-----------
 
-``make signoff16`` stops at the failed sign-off, so its own scripts did not run in S25. They
-ran on the byte-identical layout C12 in the main checkout (its DEF and GDS have the same
-SHA-256 as S25's) and passed: flat timing with +53.9 ps of setup, +13.6 ps of hold at FF and
-94.5 ps of skew, SLVT 2.17% of 623,665 cells, idle power 2.27%, the scan flush through all 17
-chains, the reset check and the floorplan check at 16 lanes.
+``make signoff16`` stops at the failed sign-off, so its own scripts did not run in S25. Run S25c
+ran ``make own-checks TOP=dfe_cluster16`` afterwards on S25's build, in a clone of commit
+ee284e9, whose own scripts are those of 931d375 (551 s). Every script passed, each with the
+lane count it read::
+
+    info  lanes                    16, one for each ffe_valid port                       (fpcheck)
+    xcheck: 16 lanes
+    scan-sim: 17 chains, one through each of 16 lanes and one in the top
+    PASS  setup func SS              WNS 53.9 ps, TNS 0.0 ps
+    PASS  hold func FF               WNS 13.6 ps, TNS 0.0 ps
+    PASS  skew clk with memories     94.5 ps over 69257 pins (limit 100 ps)
+    PASS  skew clk registers         83.5 ps over 69241 pins (limit 100 ps)
+    PASS  slvt both levels   13561 of 623665 cells of 16 tiles and the top, 2.17% (limit 28%)
+    PASS  idle ratio             0.0227 (2.27%), limit 0.1500
+
+The figures equal those of layout C12 in the main checkout, whose DEF and GDS have the same
+SHA-256 as S25's.
 
 Release 1.0 and the hand-off views
 ----------------------------------

@@ -60,3 +60,6 @@ C12,2026-12-21,e5fe630,dfe_cluster16,final (repeaters 112 um apart),0.0969,0.000
 F6,2026-12-21,ca32c84,dfe_cluster16,function (make function-cluster TOP=dfe_cluster16; mutant proofs),,,,,,,,coverage 99.75% lines and 98.82% branches; mutants 26 of 30 and 17 of 20 (bars 26 and 14); survivor 27 (lane 14 LMS sum) killed by the extended coefficients runs (27 of 30 inferred; the mutant check was not repeated on ca32c84); 4 91 100 106 proved (make mutant-proofs); 12 and 18 as in F2/F3; 24 min 28 s and 23.8 GB; bench 7.72 s before and 11.53 s after
 S25,2026-12-21,931d375,dfe_cluster16,make signoff16 on a fresh clone (--record; -j 10),0.0966,0.000,0.0153,,0,55585,6021.4,SIGNOFF FAIL dfe_cluster16: 26 passed; clocks sdc constrained exceptions stopped by the timing audit's 60-minute time-out; ir 1.34% VDD and 1.41% VSS; power 378.59 mW; tile SIGNOFF PASS as in S24; release 1.0's layouts rebuilt and matched R1
 H2,2026-12-21,2e2ca7b,dfe_cluster16,hand-off views from S25's layouts (make handoff handoff-readback handoff-name-bad TOP=dfe_cluster16),,,,,,,,views named dfe_cluster16 (297 s); read-back setup +162.2 ps SS and hold +16.6 ps FF; every name check fails on a view under the old name
+F7,2026-12-21,ee284e9,both,make ci from a clean worktree (derivative function after the 13-lane top's),,,,,,,,passed in 1558 s beside S25b's audit; CI processes peaked at 33.5 GB; 13-lane mutants 27 of 30 and 17 of 20 with the extended testbench
+S25c,2026-12-21,ee284e9,dfe_cluster16,make own-checks TOP=dfe_cluster16 on S25's build,0.0539,0.000,0.0136,,,623665,,every own script passes at 16 lanes: flat setup +53.9 ps; flat hold FF +13.6 ps; skew 94.5 ps SS with memories; SLVT 2.17%; idle 2.27%; scan flush through 17 chains
+S25b,2026-12-21,ee284e9,dfe_cluster16,sign-off --only clocks sdc constrained exceptions on S25's build (patience 6),,,,,,,,started 09:11; timing audit not finished when recorded

@@ -6,132 +6,138 @@ tentative slicer names the two likeliest levels of each previous symbol, a two-b
 resolves all 64 samples of a beat in one cycle, a correction stage one cycle later makes
 every symbol equal to a one-tap DFE's decision, and a sign-sign LMS adapts the tap, the
 precursor term and the three thresholds. A lane takes 64 8-bit samples a cycle and returns
-64 Gray-coded symbols six cycles later. The design has two levels: the lane tile `dfe_lane`,
-placed 13 times, and the top `dfe_cluster`, which adds an APB4 register port on its own
-clock, per-lane clock enables and one histogram engine with a 256x32 SRAM for each lane.
+64 Gray-coded symbols six cycles later. The design has two levels: the lane tile `dfe_lane`
+and the top `dfe_cluster`, which adds an APB4 register port on its own clock, per-lane clock
+enables and one histogram engine with a 256x32 SRAM for each lane. The top comes in two
+configurations of the same RTL: `dfe_cluster` with 13 tiles (release 1.0) and
+`dfe_cluster16` with 16, the lane count of a 512-lane chip's 32 clusters.
 
 <img src="doc/images/dfe_cluster.png" alt="dfe_cluster, routed" width="800">
 
-The routed top (layout C11): 13 tiles above the south strip, each SRAM beside its lane's
-histogram engine, the west block with the APB bridge at the left. The tile's picture is in
-`doc/integration.rst`.
+The routed 13-lane top (layout C11): 13 tiles above the south strip, each SRAM beside its
+lane's histogram engine, the west block with the APB bridge at the left. The 16-lane top is
+the same row with three more tiles.
 
-**Status: release 1.0, signed off at both levels** (`SIGNOFF PASS dfe_lane`,
-`SIGNOFF PASS dfe_cluster`, with every own script passing). Release 1.0 is commit 6d8cc12:
-one uninterrupted `make signoff SIGNOFF_FLAGS=--record` on a fresh clone of it with an empty
-build folder (run S24, 2 hours 37 minutes, `runs/S24_release_signoff.rst`), then
-`make handoff`. Figures come from run S24 unless another run is named; S24 rebuilt the
-layouts of run S23 byte for byte and repeated every one of its figures. The release notes
-are in `doc/release_notes.rst`. Later commits add checks and records, not layout changes.
+**Status: release 1.0 signed off; the 16-lane derivative built, not yet signed off.**
+Release 1.0 is commit 6d8cc12 (`dfe_lane` and `dfe_cluster`): one uninterrupted
+`make signoff SIGNOFF_FLAGS=--record` on a fresh clone (run S24), then `make handoff`. The
+derivative `dfe_cluster16` was run through `make signoff16` once, uninterrupted, on a fresh
+clone of commit 931d375 (run S25, `runs/S25_cluster16_signoff.rst`): the tile passed again, and
+the derivative passed 26 checks but four timing checks could not finish their audit within the
+sign-off's time-out. Its configuration now doubles the time-outs (commit ee284e9); a whole run
+with it is still to be made. The same clone rebuilt release 1.0's layouts byte for byte against
+their reference digests (R1). Figures below name their run; history is in
+`doc/release_notes.rst` and `runs/`.
 
 ## Targets and results
 
-| target | limit | measured | run |
-|---|---|---|---|
-| main clock, setup at SS, 5% OCV | 1.2047 ns | tile +57.6 ps (sign-off); top +119.5 ps (sign-off, tiles by their views); both levels flat +53.9 ps | S24 |
-| hold at SS and FF | 0 ps | tile +13.7 ps (sign-off); top +7.3 ps at FF (sample pins of lane 4); both levels flat +4.5 ps at FF | S24 |
-| throughput | 64 symbols per lane per cycle | 64 | S24 (bench `workload`, both levels) |
-| cluster throughput | 768 symbols per cycle or more | 832 (13 lanes) | S24 (cluster bench `workload`) |
-| latency, sample in to symbol out | 9 cycles at most | 6 | S24 (bench `workload`) |
-| cells | about 450,000 | 500,359 routed (13 x 35,505 + 38,794), without fill and taps | S24 (`make slvt-share`) |
-| tile utilization | 58% | 58.0% at the floorplan, 58.8% routed | S24 (`make fpcheck`), C10 |
-| tile outline | about twice as tall as wide; 8,760 um2 at most | 66.096 x 131.220 um (1.99), 8,673.1 um2 | S24 |
-| top outline | 195,000 um2 at most | 1,030.608 x 187.380 um, 193,115.3 um2 | S24 |
-| channels between tiles | 10 um at most | 9.936 um | S24 (`make fpcheck`) |
-| static IR drop | tile 1.0%, top 2.0% (3% in all) | tile 0.32% (VSS 0.26%); top 1.65% (VSS 1.46%) | S24 |
-| clock skew through the hierarchy | 100 ps | 78.8 ps at SS (70.1 ps over registers alone), 47.0 ps at FF | S24 (`make flat-timing`) |
-| SLVT share | 28% of cells at most | 2.13% | S24 (`make slvt-share`) |
-| idle standard-cell power at TT | 15% of full load | 2.27% (5.917 of 260.744 mW) | S24 (`make idle-power`) |
-| power at full load | none | tile 18.28 mW; top 306.14 mW, the tiles counted by their own runs; SRAM power is an estimate | S24 |
+Release 1.0's figures come from run S24, the derivative's from run S25 and, for the own
+scripts, from its byte-identical layout C12. Both tops carry the same tile.
+
+| target | limit | `dfe_lane`, `dfe_cluster` (13 lanes) | `dfe_cluster16` | runs |
+|---|---|---|---|---|
+| main clock, setup at SS, 5% OCV | 1.2047 ns | tile +57.6 ps; top +119.5 ps (tiles by their views); flat +53.9 ps | top +96.6 ps; flat +53.9 ps | S24, S25, C12 (flat) |
+| hold at SS and FF | 0 ps | tile +13.7 ps; top +7.3 ps at FF; flat +4.5 ps at FF | top +15.3 ps at FF; flat +13.6 ps at FF | S24, S25, C12 (flat) |
+| throughput, latency | 64 symbols per lane per cycle; 9 cycles at most | 64; 6 | 64; 6 | S24, S25 (bench `workload`) |
+| cluster throughput | 768 (13 lanes), 1,024 (16 lanes) symbols per cycle | 832 | 1,024 | S24, S25 |
+| cells | about 450,000 at 13 lanes; reported at 16 | 500,359 routed | 623,665 routed | S24, C12 (`make slvt-share`) |
+| top outline | 195,000 um2 (13 lanes), 238,200 um2 (16 lanes) at most | 1,030.608 x 187.380 um, 193,115 um2 | 1,258.704 x 187.380 um, 235,856 um2 | S24, S25 |
+| channels between tiles | 10 um at most | 9.936 um | 9.936 um | S24, C12 (`make fpcheck`) |
+| static IR drop | tile 1.0%, top 2.0% | tile 0.32%; top 1.65% (VSS 1.46%) | top 1.34% (VSS 1.41%) | S24, S25 |
+| clock skew through the hierarchy | 100 ps | 78.8 ps at SS, 47.0 ps at FF | 94.5 ps at SS, 59.2 ps at FF | S24, C12 (`make flat-timing`) |
+| SLVT share | 28% of cells at most | 2.13% | 2.17% | S24, C12 (`make slvt-share`) |
+| idle standard-cell power at TT | 15% of full load | 2.27% | 2.27% | S24, C12 (`make idle-power`) |
+| power at full load | none | tile 18.28 mW; top 306.14 mW | top 378.59 mW, the tiles by their own runs | S24, S25 |
+
+The tile is 66.096 x 131.220 um (8,673.1 um2, 58.0% at the floorplan) in both tops.
 
 ## Sign-off
 
 The project needs the installed `signoff` command (version 1.6d), configured in `signoff/`
 for each level beside its limits; only SIGNOFF PASS signs a level off. Excerpts of its
-reports are in the run records of `runs/`, the last in `runs/S24_release_signoff.rst`.
+reports are in the run records of `runs/`.
 
 | level | verdict | run |
 |---|---|---|
-| `dfe_lane` | SIGNOFF PASS, 27 checks, lock compared (setup +57.6 ps, hold +13.7 ps, drop 0.32%, 18.28 mW) | S24 (commit 6d8cc12) |
+| `dfe_lane` | SIGNOFF PASS, 27 checks (setup +57.6 ps, hold +13.7 ps, drop 0.32%, 18.28 mW) | S24 (commit 6d8cc12), again in S25 |
 | `dfe_cluster` | SIGNOFF PASS, 30 checks (setup +119.5 ps, hold +7.3 ps, drop 1.65%, 306.14 mW) | S24 (commit 6d8cc12) |
+| `dfe_cluster16` | SIGNOFF FAIL: 26 checks passed; clocks, sdc, constrained and exceptions stopped by the 60-minute time-out of their timing audit (setup +96.6 ps, hold +15.3 ps, drop 1.41%, 378.59 mW) | S25 (commit 931d375) |
 
-The project's own scripts cover what the command does not measure: the scan flush through
-every chain (`make scan-sim`), a four-state reset simulation (`make xcheck`), the floorplan
-and scan structure (`make fpcheck`), flat timing and skew across both levels
-(`make flat-timing`), the SLVT share (`make slvt-share`) and the idle power ratio
-(`make idle-power`). Each has a `-bad` target that shows it failing on a bad input.
-`make mutant-proofs` proves the mutant survivors 4, 91, 98 and 106 of the top's draw
-equivalent to the RTL by SAT, each beside a control change that the proof must reject (F4).
-`signoff/pending` lists every miss that stands, with its figure and cause.
+The project's own scripts cover what the command does not measure: the scan flush
+(`make scan-sim`), a four-state reset simulation (`make xcheck`), the floorplan and scan
+structure (`make fpcheck`), flat timing with the skew by branch group and the far lane's
+control paths (`make flat-timing`), the SLVT share (`make slvt-share`) and the idle power
+ratio (`make idle-power`). Each has a `-bad` target that shows it failing on a bad input, and
+each prints the lane count that it read. `make mutant-proofs` proves four of the top's mutant
+survivors equivalent to the RTL (F4). `signoff/pending` is empty: the derivative's failed
+checks wait for their rerun, not for a waiver.
 
 ## Build and test
 
-The test command is `make ci` (18 minutes on commit 02fd1a4, from a clean checkout with an
-empty HOME). It places the tile, then runs side by side the function checks of both levels
-through the sign-off command (lock, design, testbench, coverage, mutants), the tile's
-floorplan and scan check, its equivalence with the RTL, the four-state reset check, the scan
-flush, the event counter's long run, the mutant proofs, and the early sign-off of both
-placed levels.
+The test command is `make ci` (26 minutes on commit ee284e9 from a clean checkout with an
+empty HOME, beside another job; its processes held at most 33.5 GB, run F7). It places the tile, then runs side by side
+the function checks of the tile and of the 13-lane top through the sign-off command (lock,
+design, testbench, coverage, mutants) followed by the derivative's (lock, design,
+testbench, coverage), the tile's floorplan and scan check, its equivalence with the RTL, the
+four-state reset check, the scan flush, the event counter's long run, the mutant proofs, and
+the early sign-off of both placed levels. The derivative's mutant check runs only in its
+sign-off, since CI could not take it in time and it must not run beside the 13-lane top's.
+
+`TOP=dfe_cluster16` points every top-level rule at the derivative's build in
+`build/dfe_cluster16`.
 
 | target | does |
 |---|---|
 | `make place-lane`, `make place-cluster` | synthesis, floorplan and global placement |
 | `make final-lane`, `make final-cluster` | clock tree, routing, the ECO stage, extraction and GDS |
-| `make signoff` | both levels from a clean checkout to GDS, the sign-off command on each, the own scripts (`SIGNOFF_FLAGS=--record` records the figures) |
+| `make signoff` | release 1.0 from a clean checkout: both levels to GDS, the sign-off command on each, the own scripts (`SIGNOFF_FLAGS=--record` records the figures) |
+| `make signoff16` | the derivative from a clean checkout: the tile and the 16-lane top to GDS, the sign-off command on both, the own scripts on the derivative |
 | `make own-checks` | the project's own scripts on the routed levels |
-| `make handoff`, `make handoff-readback` | the hand-off views of both levels, and a timing run of the top's views |
-| `make bench-lane`, `make bench-cluster` | the testbenches through the sign-off command |
+| `make handoff`, `make handoff-readback` | the hand-off views of the tile and the top, and a timing run of the top's views |
+| `make layout-digests-check` | release 1.0's layouts in the build folder against their digests (R1) |
 
 Each stage is redone when the content of its sources changes, and a rebuild from synthesis
 gives byte-identical netlists, DEF and GDS at the pinned thread counts. The tools and the
-step that each runs are listed in `tools/README.rst`. The documents are in `doc/`: the
-specification, the interface, the design review, the integration notes and the release
-notes.
+step that each runs are listed in `tools/README.rst`; the documents are in `doc/`.
 
 ## Hand-off views
 
-`make handoff` writes, for each level under `build/handoff/<level>/`, the merged GDS, a LEF
-abstract, Liberty models at SS, TT and FF, netlists with and without supply pins, the SPEF,
-func and shift SDC with every value written out, and a manifest of sizes and checksums.
-`doc/integration.rst` lists each view with its corners, how it was made and what was
-checked on it. The views are built, not committed. In run S24 they were built in 133 s, and
-the top's views, read back around a one-instance wrapper, met setup by 179.3 ps at SS and
-hold by 24.2 ps at FF at the mean clock arrival.
+`make handoff` writes the views of the tile and the top under `build/handoff/<level>/`: GDS,
+LEF, Liberty at SS, TT and FF, netlists, SPEF, func and shift SDC and a manifest
+(`doc/integration.rst` lists them). The derivative's views name its cell `dfe_cluster16`.
+Read back at the mean clock arrival, the 13-lane top's views meet setup by 179.3 ps at SS and
+hold by 24.2 ps at FF (S24), and the derivative's by 162.2 ps and 16.6 ps (H2).
 
 ## Closed and open
 
 Closed:
 
-- The specification and interface, the reference model and both testbenches; the RTL of
-  both levels, frozen at commit 39cfb20.
-- Both levels from a clean checkout to GDS with the ECO stage, rebuilt byte for byte (S23,
-  S24).
-- Both levels signed off in one uninterrupted `make signoff` at the release commit (S24):
-  `dfe_lane` with 57.6 ps of setup and `dfe_cluster` with 119.5 ps; 53.9 ps in flat timing
-  across both levels, after the tile's repairs took in the chip's context (C10, DR-13); the
-  scan enable's slew mended by the ECO stage (C11).
-- The histogram engines' gated branches bounded in the top's clock-tree script, and the
-  skew reported by branch group (C10, DR-14); the sample pins' hold cells judged and kept
-  (C10, DR-15).
-- Every own script on the routed levels, the idle ratio on the same layouts, and the
-  hand-off views of both levels with the read-back of the top's (S24).
-- The mutant survivors 4, 91, 98 and 106 proved equivalent (F4); the tile's 27 killed by a
-  long run of the event counter, `make counter-test` (F5).
+- Release 1.0: both levels from a clean checkout to GDS and signed off in one uninterrupted
+  run (S24), with every own script and the hand-off views; its layouts' digests kept as a
+  reference (R1) and matched by the later rebuilds (C12, S25).
+- The derivative's build: its own folder and settings, layouts byte-identical between the
+  main checkout (C12) and a fresh clone (S25), its function at 16 lanes with the new survivor
+  27 killed (F6), its clock distribution (C12), every own script at 16 lanes (C12), and its
+  hand-off views under the name `dfe_cluster16`, read back (H2); its own scripts again on
+  S25's build (S25c).
 
 Open:
 
-- Hold at FF at the tiles' sample pins is thin: +7.3 ps at the top's sign-off and +4.5 ps in
-  flat timing (S24).
-- The skew target aims at the middle of each histogram engine, so the spread inside an
-  engine is not bounded: lane 5's registers behind a second gate are the latest sink,
-  50 ps after their tile's mean (C10).
+- `dfe_cluster16` is not signed off: in S25 the timing audit behind four checks ran past the
+  60-minute time-out. A whole run with the doubled time-outs is still to be made.
+- Hold at FF at the tiles' sample pins is thin at 13 lanes: +7.3 ps at the top's sign-off
+  and +4.5 ps in flat timing (S24).
+- The derivative's sample pins hold 16,433 delay cells, 2.8 times the 13-lane top's, because
+  the longer clock path's derate counts against the port budgets; moving the strips behind
+  their tiles would cut them, but the skew leaves no room (C12).
+- The spread inside each histogram engine is not bounded by the flow; it sets the skew
+  through the hierarchy, 94.5 ps at 16 lanes (lane 2's engine against lane 9's SRAM, C12).
 - The drop check draws each tile's whole current at one row of its supply straps, so the
   top's drop is a bound, not a map (C9).
 - OpenROAD's own design-rule checker, run over the whole die, gives about 340 markers on
-  each level (end-of-line keep-out and spacing on M3 to M5), where the router's check gives
-  none; sign-off's routing check is the one that counts (S7).
-- Mutant survivors: the cluster's 18 (a tile's root clock gate kept open) changes no output
-  by argument only (F3), since its proof needs the whole tile twice. The proofs of F4 model
-  the clock gate as an enable and the SRAM by free values. The tile's 27 is killed only by
-  the event counter's own long run (F5), not by the testbench that sign-off draws with. Both
-  bars are met.
+  each level, where the router's check gives none; sign-off's routing check counts (S7).
+- Mutant survivors: the cluster's 18 is harmless by argument only (F3), the F4 proofs model
+  the clock gate as an enable and the SRAM by free values, and the tile's 27 is killed only
+  by the event counter's own long run (F5). At 16 lanes the sign-off's analysis of survivors
+  ran out of memory, and the mutant check was not repeated on the extended testbench (F6,
+  S25). All bars are met.
