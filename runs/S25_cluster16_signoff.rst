@@ -56,6 +56,11 @@ The four failed checks share one run, the audit of the func constraints at SS. I
 the same audit took 39 minutes (run S24). It ran here beside the drop and design-rule checks,
 and the 16-lane top has 25% more endpoints.
 
+The design-rule deck ran on 479 of the die's 2,394 windows, drawn by the sign-off, and found
+nothing in the rules it judges. It leaves 359,437 markers in 16 rules that stock blocks break
+too unjudged (293,018 in 15 rules on 396 of 1,976 windows at 13 lanes, S24). The SRAMs are
+taken as their LEF pins there.
+
 The mutant check's analysis of survivors, which looks for differences that no output uses,
 was stopped by the kernel when memory ran out (its Yosys process held 20 GB), so the check
 counted every survivor and still met both bars. The seven survivors are run F6's.
