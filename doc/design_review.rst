@@ -186,7 +186,7 @@ fix and the test or run that covers it.
      - medium
      - The cluster testbench ends its coefficients runs with every lane adapting at a small
        step, which kills that survivor. The lane-field comparison was not drawn.
-     - run F6, ``dfe_cluster_tb +test=coefficients``
+     - runs F6 and F8, ``dfe_cluster_tb +test=coefficients``
    * - DR-21
      - Lane 15 sits 1.2 mm from the west block, which drives its register bus, clock enable,
        reset and scan chain.

@@ -25,7 +25,7 @@ clocks, sdc, constrained and exceptions, whose common timing audit ran past the 
 time-out. The configuration now doubles the time-outs (commit ee284e9).
 
 Commits after 931d375 extend the cluster testbench's coefficients runs, which kill the
-16-lane draw's survivor 27 (run F6), add the derivative's hand-off rules, double the
+16-lane draw's survivor 27 (runs F6 and F8), add the derivative's hand-off rules, double the
 sign-off's time-outs for the derivative, and change records and documents. None changes a
 layout input.
 
@@ -35,10 +35,9 @@ Known limitations of the derivative, beyond release 1.0's:
   longer clock path's derate counts against the port budgets (run C12).
 - Its skew through the hierarchy is 94.5 ps against 100 ps, set by the histogram engines'
   internal spread, which the flow does not bound (run C12).
-- The sign-off's analysis of mutant survivors at 16 lanes ran out of memory, so every
-  survivor counted, and the bar was met at 26 of 30 (run S25). The mutant check was not
-  repeated after the testbench's extension, whose kill of survivor 27 was shown by that
-  mutant's own run (run F6).
+- The sign-off's analysis of mutant survivors at 16 lanes ran out of memory in run S25, so
+  every survivor counted, and the bar was met at 26 of 30. On the extended testbench the
+  same draw catches 27 of 30 and 17 of 20 (run F8).
 
 Release 1.0
 ===========

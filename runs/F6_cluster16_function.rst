@@ -82,7 +82,8 @@ control logic           17 of 20  17 of 20          14 of 20 (70%)
 ======================  ========  ================  ===============
 
 The figures with ca32c84 are run 2's with survivor 27 killed as shown below; the sign-off's
-mutant check was not repeated on that commit.
+mutant check was not repeated on that commit here; run F8 repeated it on a later commit with the
+same testbench and caught 27 of 30.
 
 Run 2 left seven survivors. Six are mutants of the 13-lane draw under the same or a new number,
 and their answers do not depend on the lane count, since each rests on one module with free

@@ -117,7 +117,7 @@ Closed:
   reference (R1) and matched by the later rebuilds (C12, S25).
 - The derivative's build: its own folder and settings, layouts byte-identical between the
   main checkout (C12) and a fresh clone (S25), its function at 16 lanes with the new survivor
-  27 killed (F6), its clock distribution (C12), every own script at 16 lanes (C12), and its
+  27 killed (F6, F8), its clock distribution (C12), every own script at 16 lanes (C12), and its
   hand-off views under the name `dfe_cluster16`, read back (H2); its own scripts again on
   S25's build (S25c).
 
@@ -139,5 +139,5 @@ Open:
 - Mutant survivors: the cluster's 18 is harmless by argument only (F3), the F4 proofs model
   the clock gate as an enable and the SRAM by free values, and the tile's 27 is killed only
   by the event counter's own long run (F5). At 16 lanes the sign-off's analysis of survivors
-  ran out of memory, and the mutant check was not repeated on the extended testbench (F6,
-  S25). All bars are met.
+  ran out of memory in S25; on the extended testbench the draw catches 27 of 30 and 17 of
+  20 (F8). All bars are met.
