@@ -72,9 +72,9 @@ The derivative's configuration sets ``patience = 6``, which doubles every time-o
 ee284e9). Run S25b started the four checks again on this run's build at 09:11, with that
 configuration and an output folder of its own (``signoff run signoff/dfe_cluster16.toml -j 4
 --only clocks,sdc,constrained,exceptions --out build/s25b_timing``). It rebuilt the netlist and
-parasitics that the checks read first, reached the SS timing run at 09:36, and had not
-finished its audit when this record was written. A whole run with the fix is still to be
-made.
+parasitics that the checks read first and reached the SS timing run at 09:36. It was stopped
+at 10:04, at the end of the session, before its audit began, so it gave no verdict. A whole
+run with the fix is still to be made.
 
 Own scripts
 -----------
