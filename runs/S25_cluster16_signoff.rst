@@ -72,9 +72,11 @@ The derivative's configuration sets ``patience = 6``, which doubles every time-o
 ee284e9). Run S25b started the four checks again on this run's build at 09:11, with that
 configuration and an output folder of its own (``signoff run signoff/dfe_cluster16.toml -j 4
 --only clocks,sdc,constrained,exceptions --out build/s25b_timing``). It rebuilt the netlist and
-parasitics that the checks read first and reached the SS timing run at 09:36. It was stopped
-at 10:04, at the end of the session, before its audit began, so it gave no verdict. A whole
-run with the fix is still to be made.
+parasitics that the checks read first, ran the SS timing from 09:36 and began the audit at
+09:47. It was stopped at 10:04, at the end of the session, so it gave no verdict. In those 17
+minutes the audit wrote 6.4 MB of its table, where S25's had written 8.5 MB when its time-out
+stopped it after 60 minutes beside the other checks. A whole run with the fix is still to be
+made.
 
 Own scripts
 -----------

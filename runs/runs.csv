@@ -62,5 +62,5 @@ S25,2026-12-21,931d375,dfe_cluster16,make signoff16 on a fresh clone (--record; 
 H2,2026-12-21,2e2ca7b,dfe_cluster16,hand-off views from S25's layouts (make handoff handoff-readback handoff-name-bad TOP=dfe_cluster16),,,,,,,,views named dfe_cluster16 (297 s); read-back setup +162.2 ps SS and hold +16.6 ps FF; every name check fails on a view under the old name
 F7,2026-12-21,ee284e9,both,make ci from a clean worktree (derivative function after the 13-lane top's),,,,,,,,passed in 1558 s beside S25b's audit; CI processes peaked at 33.5 GB; 13-lane mutants 27 of 30 and 17 of 20 with the extended testbench
 S25c,2026-12-21,ee284e9,dfe_cluster16,make own-checks TOP=dfe_cluster16 on S25's build,0.0539,0.000,0.0136,,,623665,,every own script passes at 16 lanes: flat setup +53.9 ps; flat hold FF +13.6 ps; skew 94.5 ps SS with memories; SLVT 2.17%; idle 2.27%; scan flush through 17 chains
-S25b,2026-12-21,ee284e9,dfe_cluster16,sign-off --only clocks sdc constrained exceptions on S25's build (patience 6),,,,,,,,started 09:11; SS timing run from 09:36; stopped at 10:04 at the end of the session before its audit ran; no verdict
+S25b,2026-12-21,ee284e9,dfe_cluster16,sign-off --only clocks sdc constrained exceptions on S25's build (patience 6),,,,,,,,started 09:11; audit from 09:47; stopped at 10:04 at the end of the session; no verdict
 F8,2026-12-21,a222743,dfe_cluster16,sign-off mutant check on the extended testbench (make function-cluster TOP=dfe_cluster16 FUNCTION_CHECKS=lock,mutants),,,,,,,,27 of 30 and 17 of 20 caught; survivors 4 12 18 91 100 106; 1471 s; machine peak 44.8 GB
