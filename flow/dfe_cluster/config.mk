@@ -31,6 +31,7 @@ export CLOCK_HOP := 100
 export CLOCK_SKEW := 25
 export CLOCK_SLEW := 50
 export CLOCK_STRIP_LAG := 0
+export CLOCK_GATE_LEVELS := 0
 export HOLD_MARGIN := 20
 
 # sources of the layout steps that the common rules do not list: the tile's views and the top's scripts

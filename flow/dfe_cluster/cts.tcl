@@ -207,6 +207,40 @@ foreach inst [$block getInsts] {
         lappend gated_nets [[[$inst findITerm GCLK] getNet] getName]
     }
 }
+# With CLOCK_GATE_LEVELS = 1, the gated trees are built one nesting level a call, the innermost first: a
+# gate behind another gate is then a sink whose own tree the outer call already sees, as the root call
+# sees every gate's. In one call, the gates behind a histogram engine's gate were taken as plain sinks,
+# and their registers came out up to 70 ps after the engine's memory at the slow corner.
+proc gate_depth {inst} {
+    set depth 0
+    while 1 {
+        set driver ""
+        foreach term [[[$inst findITerm CLK] getNet] getITerms] {
+            if {[$term isOutputSignal]} {
+                set driver [$term getInst]
+            }
+        }
+        if {$driver eq "" || ![string match ICG* [[$driver getMaster] getName]]} {
+            return $depth
+        }
+        incr depth
+        set inst $driver
+    }
+}
+set gated_levels [list $gated_nets]
+if {$::env(CLOCK_GATE_LEVELS)} {
+    set by_depth [dict create]
+    foreach inst [$block getInsts] {
+        if {[string match ICG* [[$inst getMaster] getName]]} {
+            dict lappend by_depth [gate_depth $inst] [[[$inst findITerm GCLK] getNet] getName]
+        }
+    }
+    set gated_levels {}
+    foreach depth [lsort -integer -decreasing [dict keys $by_depth]] {
+        lappend gated_levels [dict get $by_depth $depth]
+        puts "clock gates at nesting depth $depth: [llength [dict get $by_depth $depth]]"
+    }
+}
 set root_nets [list pclk]
 dict for {lane tile} $tiles {
     lappend root_nets clock_lane_$lane
@@ -221,7 +255,7 @@ set slvt_clock_cells {BUF*_ASAP7_75t_SL INV*_ASAP7_75t_SL CKINV*_ASAP7_75t_SL}
 set_dont_use $slvt_clock_cells
 set cts_options {}
 run_hook before_cts
-foreach nets [list $gated_nets $root_nets] {
+foreach nets [concat $gated_levels [list $root_nets]] {
     clock_tree_synthesis -clk_nets $nets -buf_list $clock_buffers -root_buf BUFx8_ASAP7_75t_L {*}$cts_options
 }
 report_cts -out_file $::env(REPORTS)/cts_tree.rpt
