@@ -200,9 +200,10 @@ fix and the test or run that covers it.
        and the sample pins' hold cells nearly tripled.
      - medium
      - The derivative spaces repeaters up to 112 um and keeps the 13-lane stage count. The
-       rest of the insertion and the hold cells were judged and kept, since the skew leaves
-       no room to move the strips behind their tiles.
-     - runs C12 and S25 (``make flat-timing``, ``make sample-cells``)
+       rest of the insertion and the hold cells were judged and kept: a strip that trails its
+       tile removes the cells only from the sign-off's timing with the tile's views, and flat
+       timing then misses hold at FF on the sample paths (trial C13a, -6.4 ps).
+     - runs C12, C13 and S25 (``make flat-timing``, ``make sample-cells``)
    * - DR-23
      - The grid and supply sources must carry 16 tiles and 16 SRAMs at 2 mW each within
        the top's 2% share of drop.

@@ -663,6 +663,13 @@ trunk and first-level hops then keep the 13-lane top's six trunk segments and th
 first-level segments, where 100 um would add one repeater to each and delay every tile's
 clock.
 
+Below the lane roots the tree builder makes the branches of the strips, the histogram
+engines and their clock gates. Both configurations build every gated tree in one call. The
+setting ``CLOCK_GATE_LEVELS`` builds them one nesting level a call, innermost first, which
+took the 16-lane skew from 94.5 ps to 69.5 ps in trial C13b at 43 ps of setup margin in the
+layout's report; it is off in both configurations, since it changes the derivative's layout
+and would need a sign-off of its own.
+
 .. list-table:: Clock tree in layouts C11 (13 lanes) and C12 (16 lanes)
    :header-rows: 1
 

@@ -63,4 +63,7 @@ H2,2026-12-21,2e2ca7b,dfe_cluster16,hand-off views from S25's layouts (make hand
 F7,2026-12-21,ee284e9,both,make ci from a clean worktree (derivative function after the 13-lane top's),,,,,,,,passed in 1558 s beside S25b's audit; CI processes peaked at 33.5 GB; 13-lane mutants 27 of 30 and 17 of 20 with the extended testbench
 S25c,2026-12-21,ee284e9,dfe_cluster16,make own-checks TOP=dfe_cluster16 on S25's build,0.0539,0.000,0.0136,,,623665,,every own script passes at 16 lanes: flat setup +53.9 ps; flat hold FF +13.6 ps; skew 94.5 ps SS with memories; SLVT 2.17%; idle 2.27%; scan flush through 17 chains
 S25b,2026-12-21,ee284e9,dfe_cluster16,sign-off --only clocks sdc constrained exceptions on S25's build (patience 6),,,,,,,,started 09:11; audit from 09:47; stopped at 10:04 at the end of the session; no verdict
-F8,2026-12-21,a222743,dfe_cluster16,sign-off mutant check on the extended testbench (make function-cluster TOP=dfe_cluster16 FUNCTION_CHECKS=lock,mutants),,,,,,,,27 of 30 and 17 of 20 caught; survivors 4 12 18 91 100 106; 1471 s; machine peak 44.8 GB
+F8,2026-12-21,a222743,dfe_cluster16,"sign-off mutant check on the extended testbench (make function-cluster TOP=dfe_cluster16 FUNCTION_CHECKS=lock,mutants)",,,,,,,,27 of 30 and 17 of 20 caught; survivors 4 12 18 91 100 106; 1471 s; machine peak 44.8 GB
+C13a,2026-12-21,cb72ac7,dfe_cluster16,trial layout from C12's placement with CLOCK_STRIP_LAG=15 (make sample-cells flat-timing),0.0539,0.000,0.0294,,,,,4526 sample delay cells; flat skew 116.2 ps SS (fails); flat hold FF -6.4 ps on sample paths; lag rejected
+C13b,2026-12-21,cb72ac7,dfe_cluster16,trial layout from C12's placement with CLOCK_GATE_LEVELS=1 (make sample-cells flat-timing),0.0539,0.000,0.0335,,,,,14982 sample delay cells; flat skew 69.5 ps SS and 38.4 ps FF; flat hold FF +9.8 ps; layout report setup 72.4 ps (C12 115.4); not adopted for release 1.1
+C13c,2026-12-21,cb72ac7,dfe_cluster16,trial layout from C12's placement with both settings (make sample-cells flat-timing),0.0539,0.000,0.0280,,,,,5771 sample delay cells; flat skew 84.6 ps SS; flat hold FF -6.1 ps on sample paths

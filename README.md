@@ -128,10 +128,12 @@ Open:
 - Hold at FF at the tiles' sample pins is thin at 13 lanes: +7.3 ps at the top's sign-off
   and +4.5 ps in flat timing (S24).
 - The derivative's sample pins hold 16,433 delay cells, 2.8 times the 13-lane top's, because
-  the longer clock path's derate counts against the port budgets; moving the strips behind
-  their tiles would cut them, but the skew leaves no room (C12).
-- The spread inside each histogram engine is not bounded by the flow; it sets the skew
-  through the hierarchy, 94.5 ps at 16 lanes (lane 2's engine against lane 9's SRAM, C12).
+  the longer clock path's derate counts against the port budgets (C12). Strips that trail
+  their tiles cut them to 4,526, but only in timing with the tile's views: flat timing then
+  missed hold at FF by 6.4 ps, so the cells stay (C13a).
+- The histogram engines' gated branches set the skew through the hierarchy, 94.5 ps at 16
+  lanes (C12). Building their trees one nesting level a call took it to 69.5 ps (trial C13b,
+  setting `CLOCK_GATE_LEVELS`, off); it needs a sign-off of its own.
 - The drop check draws each tile's whole current at one row of its supply straps, so the
   top's drop is a bound, not a map (C9).
 - OpenROAD's own design-rule checker, run over the whole die, gives about 340 markers on
