@@ -155,7 +155,7 @@ fix and the test or run that covers it.
      - The level's configuration names its build folder; the derivative builds in
        ``build/dfe_cluster16`` from its own design description and settings, and the make
        rules, checks and hand-off rules take the top from ``TOP``.
-     - runs C12 and S25 (``make layout-digests-check`` after both tops were built)
+     - runs C12, S25 and S26 (``make layout-digests-check`` after both tops were built)
    * - DR-17
      - The own scripts read the 13-lane top by path and by the exact name ``dfe_cluster``.
        With another name the reset check would have simulated the tile's bench and the
@@ -163,7 +163,7 @@ fix and the test or run that covers it.
      - high
      - One variable names the top's build for every script, both tops count as tops, and
        each script prints the lane count that it read.
-     - run C12 (``make own-checks TOP=dfe_cluster16``: 16 lanes in every script)
+     - runs C12 and S26 (``make own-checks TOP=dfe_cluster16``: 16 lanes in every script)
    * - DR-18
      - Release 1.0 had no record of its layouts' digests, so a later change to a shared
        script could have moved its layout unseen.
@@ -171,14 +171,14 @@ fix and the test or run that covers it.
      - The DEF and GDS digests of both levels, rebuilt from commit 6d8cc12, are committed
        before any change of the derivative, and ``make layout-digests-check`` compares a
        build with them.
-     - runs R1, C12 and S25
+     - runs R1, C12, S25 and S26
    * - DR-19
      - Two tops' mutant checks side by side would exceed the machine's 48 GB: the 16-lane
        check alone holds up to about 42 GB over its processes.
      - medium
      - CI runs the derivative's function after the 13-lane top's, without its mutant check,
        which runs in the derivative's sign-off only.
-     - runs F6 and F7 (``make ci``)
+     - runs F6, F7 and S26 (``make ci``; the derivative's sign-off)
    * - DR-20
      - At 16 lanes the bridge's lane-field check is constant, so its mutants would change no
        output, and the sign-off's own proof of survivors does not run at this size. The draw
@@ -186,14 +186,14 @@ fix and the test or run that covers it.
      - medium
      - The cluster testbench ends its coefficients runs with every lane adapting at a small
        step, which kills that survivor. The lane-field comparison was not drawn.
-     - runs F6 and F8, ``dfe_cluster_tb +test=coefficients``
+     - runs F6, F8 and S26 (27 of 30, 17 of 20), ``dfe_cluster_tb +test=coefficients``
    * - DR-21
      - Lane 15 sits 1.2 mm from the west block, which drives its register bus, clock enable,
        reset and scan chain.
      - medium
      - None needed beyond the per-lane pipeline of the bus and the reset tree; the far
        tile's pins are reported in flat timing in both modes.
-     - run C12 (``make flat-timing TOP=dfe_cluster16``, far-lane lines)
+     - runs C12 and S26 (``make flat-timing TOP=dfe_cluster16``, far-lane lines)
    * - DR-22
      - The trunk grows by 116 um and the first level of the tree by 38 um, which at 100 um
        repeater spacing added two stages and about 80 ps of insertion at SS to every tile,
@@ -203,11 +203,19 @@ fix and the test or run that covers it.
        rest of the insertion and the hold cells were judged and kept: a strip that trails its
        tile removes the cells only from the sign-off's timing with the tile's views, and flat
        timing then misses hold at FF on the sample paths (trial C13a, -6.4 ps).
-     - runs C12, C13 and S25 (``make flat-timing``, ``make sample-cells``)
+     - runs C12, C13, S25 and S26 (``make flat-timing``, ``make sample-cells``)
    * - DR-23
      - The grid and supply sources must carry 16 tiles and 16 SRAMs at 2 mW each within
        the top's 2% share of drop.
      - medium
      - The same grid rules over the longer die; the supply sources are generated from the
        derivative's routed layout and committed for review.
-     - run S25 (sign-off ``ir``: 1.34% on VDD, 1.41% on VSS)
+     - runs S25 and S26 (sign-off ``ir``: 1.34% on VDD, 1.41% on VSS)
+   * - DR-24
+     - The sign-off's audit of the func constraints at SS, which four timing checks share,
+       ran past its 60-minute time-out on the 16-lane top, whose endpoints are 25% more
+       than the 13-lane top's, and left those checks without a verdict.
+     - high
+     - The derivative's configuration doubles the sign-off's time-outs. The audit of each
+       mode then finished in about 53 and 57 minutes, run alone.
+     - runs S25 and S26 (sign-off ``clocks``, ``sdc``, ``constrained``, ``exceptions``)

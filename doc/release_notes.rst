@@ -2,42 +2,52 @@
 Praxidike-DFE release notes
 =============================
 
-Unreleased: the 16-lane derivative
-==================================
+Release 1.1
+===========
 
-Release 1.1 is to be release 1.0 with the derivative ``dfe_cluster16``: the same RTL with 16
-lanes, the lane count that a 512-lane chip takes in 32 clusters. It is not released yet,
-because its sign-off has not passed in one whole run.
+Release 1.1 is commit 223de9d: release 1.0 with the derivative ``dfe_cluster16``, the same
+RTL with 16 lanes, the lane count that a 512-lane chip takes in 32 clusters. The tile and the
+13-lane top are as released in 1.0: the release run rebuilt both levels' DEF and GDS, and they
+matched the reference digests that run R1 took from commit 6d8cc12, so release 1.0's sign-off
+(S24) stands.
 
 The derivative selects its lane count by its design description, which reads a package of
 16 lanes in place of the 13-lane one, and builds in ``build/dfe_cluster16`` with its own
-settings. Only its clock-tree repeater spacing differs from the 13-lane top's (112 um against
-100 um, run C12). ``make signoff16`` builds it from a clean checkout and signs it off, and
-``make handoff TOP=dfe_cluster16`` writes its views under the cell name ``dfe_cluster16``. The
-tile and the 13-lane top keep their sources, layouts and sign-off: run S25 rebuilt release
-1.0's layouts, and their DEF and GDS matched the reference digests that run R1 took from
-commit 6d8cc12.
+settings. Only its clock-tree repeater spacing (112 um against 100 um, run C12) and its
+sign-off's time-outs (doubled) differ from the 13-lane top's. ``make signoff16`` builds it
+from a clean checkout and signs it off, and ``make handoff TOP=dfe_cluster16`` writes its
+views under the cell name ``dfe_cluster16``.
 
-Run S25 made ``make signoff16 SIGNOFF_FLAGS=--record`` once on a fresh clone of commit 931d375.
-The tile passed as in S24. The derivative passed 26 checks (setup +96.6 ps at SS, hold +15.3 ps
-at FF, drop 1.41%, 378.59 mW, die 235,856 um2, mutants 26 of 30 and 17 of 20) and failed
-clocks, sdc, constrained and exceptions, whose common timing audit ran past the 60-minute
-time-out. The configuration now doubles the time-outs (commit ee284e9).
+Run S26 made ``make signoff16 SIGNOFF_FLAGS=--record`` once, uninterrupted, on a fresh clone
+of commit 223de9d with an empty build folder, beside the locked limits, in 3 hours 22
+minutes. The tile passed as in S24, and the derivative ended in SIGNOFF PASS dfe_cluster16
+with 30 checks (setup +96.6 ps at SS, hold +15.3 ps at FF, drop 1.41%, 378.59 mW, die
+235,856 um2, mutants 27 of 30 and 17 of 20), with every own script passing at 16 lanes (flat
+setup +53.9 ps, flat hold +13.6 ps at FF, skew 94.5 ps, SLVT 2.17%, idle 2.27%). The
+derivative's DEF and GDS digests are kept in ``runs/release_1_1_layouts.sha256``. Run S25,
+on commit 931d375, had the same figures but four timing checks stopped by the sign-off's
+60-minute time-out; commit ee284e9 doubled the time-outs.
 
 Commits after 931d375 extend the cluster testbench's coefficients runs, which kill the
 16-lane draw's survivor 27 (runs F6 and F8), add the derivative's hand-off rules, double the
-sign-off's time-outs for the derivative, and change records and documents. None changes a
-layout input.
+sign-off's time-outs for the derivative, add an optional clock-tree setting that is off in
+both tops (``CLOCK_GATE_LEVELS``, trial C13b), and change records and documents. None moves a
+layout: the derivative's layouts are those of C12 and S25, which had equal figures.
+
+The records of run S26 and the derivative's digest check (``make layout-digests16-check``)
+follow in later commits, which change no build input.
 
 Known limitations of the derivative, beyond release 1.0's:
 
 - Its sample pins hold 16,433 hold delay cells, 2.8 times the 13-lane top's, since the
-  longer clock path's derate counts against the port budgets (run C12).
+  longer clock path's derate counts against the port budgets (run C12). A strip that trails
+  its tile cut them, but flat timing then missed hold at FF (trial C13a), so they stay.
 - Its skew through the hierarchy is 94.5 ps against 100 ps, set by the histogram engines'
-  internal spread, which the flow does not bound (run C12).
-- The sign-off's analysis of mutant survivors at 16 lanes ran out of memory in run S25, so
-  every survivor counted, and the bar was met at 26 of 30. On the extended testbench the
-  same draw catches 27 of 30 and 17 of 20 (run F8).
+  gated branches (runs C12, S26). Building those trees one nesting level a call gave
+  69.5 ps in trial C13b; that setting is not part of 1.1 and needs a sign-off of its own.
+- The sign-off's analysis of mutant survivors at 16 lanes does not finish on this machine:
+  the kernel stopped it when memory ran out in runs S25 and S26, so every survivor counted,
+  and the bars were met at 27 of 30 and 17 of 20. Survivor 18 rests on an argument (F3).
 
 Release 1.0
 ===========

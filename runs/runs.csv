@@ -67,3 +67,7 @@ F8,2026-12-21,a222743,dfe_cluster16,"sign-off mutant check on the extended testb
 C13a,2026-12-21,cb72ac7,dfe_cluster16,trial layout from C12's placement with CLOCK_STRIP_LAG=15 (make sample-cells flat-timing),0.0539,0.000,0.0294,,,,,4526 sample delay cells; flat skew 116.2 ps SS (fails); flat hold FF -6.4 ps on sample paths; lag rejected
 C13b,2026-12-21,cb72ac7,dfe_cluster16,trial layout from C12's placement with CLOCK_GATE_LEVELS=1 (make sample-cells flat-timing),0.0539,0.000,0.0335,,,,,14982 sample delay cells; flat skew 69.5 ps SS and 38.4 ps FF; flat hold FF +9.8 ps; layout report setup 72.4 ps (C12 115.4); not adopted for release 1.1
 C13c,2026-12-21,cb72ac7,dfe_cluster16,trial layout from C12's placement with both settings (make sample-cells flat-timing),0.0539,0.000,0.0280,,,,,5771 sample delay cells; flat skew 84.6 ps SS; flat hold FF -6.1 ps on sample paths
+S26,2026-12-21,223de9d,dfe_lane,make signoff16 on a fresh clone: the tile's whole run (--record; -j 10),0.0576,0.000,0.0137,,0,35505,4994.3,SIGNOFF PASS dfe_lane (27 checks) as in S24
+S26,2026-12-21,223de9d,dfe_cluster16,make signoff16 on a fresh clone: the derivative's whole run (--record; -j 10),0.0966,0.000,0.0153,,0,55585,6021.4,SIGNOFF PASS dfe_cluster16 (30 checks); ir 1.34% VDD and 1.41% VSS; power 378.59 mW; mutants 27 of 30 and 17 of 20; audits within the doubled time-outs; one uninterrupted make signoff16 (12102 s); release 1.1
+S26,2026-12-21,223de9d,dfe_cluster16,make own-checks TOP=dfe_cluster16 (in make signoff16) and make handoff in the same clone,0.0539,0.000,0.0136,,,623665,,every own script passes at 16 lanes: flat setup +53.9 ps; flat hold FF +13.6 ps; skew 94.5 ps SS and 59.2 ps FF; SLVT 2.17%; idle 2.27%; read-back setup +162.2 ps SS and hold +16.6 ps FF
+S26,2026-12-21,223de9d,both,make final-cluster and make layout-digests-check in the same clone,,,,,,,,release 1.0's DEF and GDS of both levels match R1's digests

@@ -21,11 +21,15 @@ dfe_cluster16,bench_symbols_per_lane_cycle,64
 dfe_cluster16,cell_area_um2,6021.44
 dfe_cluster16,core_area_um2,234292
 dfe_cluster16,die_area_um2,235856
+dfe_cluster16,excepted_endpoints,394
+dfe_cluster16,exceptions,9
 dfe_cluster16,hold_slack_ns,0.015327
+dfe_cluster16,max_delays_ns,11.2047
 dfe_cluster16,period_ns,1.2047
 dfe_cluster16,power_mw,378.587
 dfe_cluster16,setup_slack_ns,0.0966
 dfe_cluster16,synth_cells,18173
+dfe_cluster16,timed_endpoints,40666
 dfe_cluster16,wire_length_um,825481
 dfe_lane,bench_latency_cycles,6
 dfe_lane,bench_symbols_per_lane_cycle,64

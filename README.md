@@ -18,36 +18,35 @@ The routed 13-lane top (layout C11): 13 tiles above the south strip, each SRAM b
 lane's histogram engine, the west block with the APB bridge at the left. The 16-lane top is
 the same row with three more tiles.
 
-**Status: release 1.0 signed off; the 16-lane derivative built, not yet signed off.**
-Release 1.0 is commit 6d8cc12 (`dfe_lane` and `dfe_cluster`): one uninterrupted
-`make signoff SIGNOFF_FLAGS=--record` on a fresh clone (run S24), then `make handoff`. The
-derivative `dfe_cluster16` was run through `make signoff16` once, uninterrupted, on a fresh
-clone of commit 931d375 (run S25, `runs/S25_cluster16_signoff.rst`): the tile passed again, and
-the derivative passed 26 checks but four timing checks could not finish their audit within the
-sign-off's time-out. Its configuration now doubles the time-outs (commit ee284e9); a whole run
-with it is still to be made. The same clone rebuilt release 1.0's layouts byte for byte against
-their reference digests (R1). Figures below name their run; history is in
+**Status: release 1.1 signed off.** Release 1.1 is commit 223de9d: release 1.0 (commit
+6d8cc12, `dfe_lane` and the 13-lane `dfe_cluster`, run S24) with the derivative
+`dfe_cluster16`. One uninterrupted `make signoff16 SIGNOFF_FLAGS=--record` on a fresh clone
+of 223de9d with an empty build folder (run S26, `runs/S26_cluster16_signoff.rst`, 3 h 22 min)
+ended in SIGNOFF PASS for the tile and the derivative with every own script passing at 16
+lanes. The same clone rebuilt release 1.0's layouts byte for byte against their reference
+digests (R1), so S24 stands, and built the derivative's hand-off views. Figures below name
+their run; later commits change records and documents only. History is in
 `doc/release_notes.rst` and `runs/`.
 
 ## Targets and results
 
-Release 1.0's figures come from run S24, the derivative's from run S25 and, for the own
-scripts, from its byte-identical layout C12. Both tops carry the same tile.
+Release 1.0's figures come from run S24, the derivative's from run S26. Both tops carry the
+same tile.
 
 | target | limit | `dfe_lane`, `dfe_cluster` (13 lanes) | `dfe_cluster16` | runs |
 |---|---|---|---|---|
-| main clock, setup at SS, 5% OCV | 1.2047 ns | tile +57.6 ps; top +119.5 ps (tiles by their views); flat +53.9 ps | top +96.6 ps; flat +53.9 ps | S24, S25, C12 (flat) |
-| hold at SS and FF | 0 ps | tile +13.7 ps; top +7.3 ps at FF; flat +4.5 ps at FF | top +15.3 ps at FF; flat +13.6 ps at FF | S24, S25, C12 (flat) |
-| throughput, latency | 64 symbols per lane per cycle; 9 cycles at most | 64; 6 | 64; 6 | S24, S25 (bench `workload`) |
-| cluster throughput | 768 (13 lanes), 1,024 (16 lanes) symbols per cycle | 832 | 1,024 | S24, S25 |
-| cells | about 450,000 at 13 lanes; reported at 16 | 500,359 routed | 623,665 routed | S24, C12 (`make slvt-share`) |
-| top outline | 195,000 um2 (13 lanes), 238,200 um2 (16 lanes) at most | 1,030.608 x 187.380 um, 193,115 um2 | 1,258.704 x 187.380 um, 235,856 um2 | S24, S25 |
-| channels between tiles | 10 um at most | 9.936 um | 9.936 um | S24, C12 (`make fpcheck`) |
-| static IR drop | tile 1.0%, top 2.0% | tile 0.32%; top 1.65% (VSS 1.46%) | top 1.34% (VSS 1.41%) | S24, S25 |
-| clock skew through the hierarchy | 100 ps | 78.8 ps at SS, 47.0 ps at FF | 94.5 ps at SS, 59.2 ps at FF | S24, C12 (`make flat-timing`) |
-| SLVT share | 28% of cells at most | 2.13% | 2.17% | S24, C12 (`make slvt-share`) |
-| idle standard-cell power at TT | 15% of full load | 2.27% | 2.27% | S24, C12 (`make idle-power`) |
-| power at full load | none | tile 18.28 mW; top 306.14 mW | top 378.59 mW, the tiles by their own runs | S24, S25 |
+| main clock, setup at SS, 5% OCV | 1.2047 ns | tile +57.6 ps; top +119.5 ps (tiles by their views); flat +53.9 ps | top +96.6 ps; flat +53.9 ps | S24, S26 |
+| hold at SS and FF | 0 ps | tile +13.7 ps; top +7.3 ps at FF; flat +4.5 ps at FF | top +15.3 ps at FF; flat +13.6 ps at FF | S24, S26 |
+| throughput, latency | 64 symbols per lane per cycle; 9 cycles at most | 64; 6 | 64; 6 | S24, S26 (bench `workload`) |
+| cluster throughput | 768 (13 lanes), 1,024 (16 lanes) symbols per cycle | 832 | 1,024 | S24, S26 |
+| cells | about 450,000 at 13 lanes; reported at 16 | 500,359 routed | 623,665 routed | S24, S26 (`make slvt-share`) |
+| top outline | 195,000 um2 (13 lanes), 238,200 um2 (16 lanes) at most | 1,030.608 x 187.380 um, 193,115 um2 | 1,258.704 x 187.380 um, 235,856 um2 | S24, S26 |
+| channels between tiles | 10 um at most | 9.936 um | 9.936 um | S24, S26 (`make fpcheck`) |
+| static IR drop | tile 1.0%, top 2.0% | tile 0.32%; top 1.65% (VSS 1.46%) | top 1.34% (VSS 1.41%) | S24, S26 |
+| clock skew through the hierarchy | 100 ps | 78.8 ps at SS, 47.0 ps at FF | 94.5 ps at SS, 59.2 ps at FF | S24, S26 (`make flat-timing`) |
+| SLVT share | 28% of cells at most | 2.13% | 2.17% | S24, S26 (`make slvt-share`) |
+| idle standard-cell power at TT | 15% of full load | 2.27% | 2.27% | S24, S26 (`make idle-power`) |
+| power at full load | none | tile 18.28 mW; top 306.14 mW | top 378.59 mW, the tiles by their own runs | S24, S26 |
 
 The tile is 66.096 x 131.220 um (8,673.1 um2, 58.0% at the floorplan) in both tops.
 
@@ -59,9 +58,9 @@ reports are in the run records of `runs/`.
 
 | level | verdict | run |
 |---|---|---|
-| `dfe_lane` | SIGNOFF PASS, 27 checks (setup +57.6 ps, hold +13.7 ps, drop 0.32%, 18.28 mW) | S24 (commit 6d8cc12), again in S25 |
+| `dfe_lane` | SIGNOFF PASS, 27 checks (setup +57.6 ps, hold +13.7 ps, drop 0.32%, 18.28 mW) | S24 (commit 6d8cc12), again in S25 and S26 |
 | `dfe_cluster` | SIGNOFF PASS, 30 checks (setup +119.5 ps, hold +7.3 ps, drop 1.65%, 306.14 mW) | S24 (commit 6d8cc12) |
-| `dfe_cluster16` | SIGNOFF FAIL: 26 checks passed; clocks, sdc, constrained and exceptions stopped by the 60-minute time-out of their timing audit (setup +96.6 ps, hold +15.3 ps, drop 1.41%, 378.59 mW) | S25 (commit 931d375) |
+| `dfe_cluster16` | SIGNOFF PASS, 30 checks (setup +96.6 ps, hold +15.3 ps, drop 1.41%, 378.59 mW, mutants 27 of 30) | S26 (commit 223de9d) |
 
 The project's own scripts cover what the command does not measure: the scan flush
 (`make scan-sim`), a four-state reset simulation (`make xcheck`), the floorplan and scan
@@ -69,8 +68,7 @@ structure (`make fpcheck`), flat timing with the skew by branch group and the fa
 control paths (`make flat-timing`), the SLVT share (`make slvt-share`) and the idle power
 ratio (`make idle-power`). Each has a `-bad` target that shows it failing on a bad input, and
 each prints the lane count that it read. `make mutant-proofs` proves four of the top's mutant
-survivors equivalent to the RTL (F4). `signoff/pending` is empty: the derivative's failed
-checks wait for their rerun, not for a waiver.
+survivors equivalent to the RTL (F4). `signoff/pending` is empty.
 
 ## Build and test
 
@@ -94,7 +92,7 @@ sign-off, since CI could not take it in time and it must not run beside the 13-l
 | `make signoff16` | the derivative from a clean checkout: the tile and the 16-lane top to GDS, the sign-off command on both, the own scripts on the derivative |
 | `make own-checks` | the project's own scripts on the routed levels |
 | `make handoff`, `make handoff-readback` | the hand-off views of the tile and the top, and a timing run of the top's views |
-| `make layout-digests-check` | release 1.0's layouts in the build folder against their digests (R1) |
+| `make layout-digests-check`, `make layout-digests16-check` | release 1.0's layouts against their digests (R1), the derivative's against release 1.1's (S26) |
 
 Each stage is redone when the content of its sources changes, and a rebuild from synthesis
 gives byte-identical netlists, DEF and GDS at the pinned thread counts. The tools and the
@@ -106,7 +104,7 @@ step that each runs are listed in `tools/README.rst`; the documents are in `doc/
 LEF, Liberty at SS, TT and FF, netlists, SPEF, func and shift SDC and a manifest
 (`doc/integration.rst` lists them). The derivative's views name its cell `dfe_cluster16`.
 Read back at the mean clock arrival, the 13-lane top's views meet setup by 179.3 ps at SS and
-hold by 24.2 ps at FF (S24), and the derivative's by 162.2 ps and 16.6 ps (H2).
+hold by 24.2 ps at FF (S24), and the derivative's by 162.2 ps and 16.6 ps (S26).
 
 ## Closed and open
 
@@ -114,17 +112,14 @@ Closed:
 
 - Release 1.0: both levels from a clean checkout to GDS and signed off in one uninterrupted
   run (S24), with every own script and the hand-off views; its layouts' digests kept as a
-  reference (R1) and matched by the later rebuilds (C12, S25).
-- The derivative's build: its own folder and settings, layouts byte-identical between the
-  main checkout (C12) and a fresh clone (S25), its function at 16 lanes with the new survivor
-  27 killed (F6, F8), its clock distribution (C12), every own script at 16 lanes (C12), and its
-  hand-off views under the name `dfe_cluster16`, read back (H2); its own scripts again on
-  S25's build (S25c).
+  reference (R1) and matched by the later rebuilds (C12, S25, S26).
+- Release 1.1: the derivative in its own folder and settings, its function at 16 lanes with
+  survivor 27 killed (F6, F8), its clock distribution (C12), SIGNOFF PASS dfe_cluster16 with
+  every own script at 16 lanes in one uninterrupted run on a fresh clone (S26), and its
+  hand-off views under the name `dfe_cluster16`, read back (S26).
 
 Open:
 
-- `dfe_cluster16` is not signed off: in S25 the timing audit behind four checks ran past the
-  60-minute time-out. A whole run with the doubled time-outs is still to be made.
 - Hold at FF at the tiles' sample pins is thin at 13 lanes: +7.3 ps at the top's sign-off
   and +4.5 ps in flat timing (S24).
 - The derivative's sample pins hold 16,433 delay cells, 2.8 times the 13-lane top's, because
@@ -141,5 +136,5 @@ Open:
 - Mutant survivors: the cluster's 18 is harmless by argument only (F3), the F4 proofs model
   the clock gate as an enable and the SRAM by free values, and the tile's 27 is killed only
   by the event counter's own long run (F5). At 16 lanes the sign-off's analysis of survivors
-  ran out of memory in S25; on the extended testbench the draw catches 27 of 30 and 17 of
-  20 (F8). All bars are met.
+  ran out of memory (S25, S26), so every survivor counts; the draw catches 27 of 30 and 17
+  of 20 (S26). All bars are met.
