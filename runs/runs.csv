@@ -71,3 +71,4 @@ S26,2026-12-21,223de9d,dfe_lane,make signoff16 on a fresh clone: the tile's whol
 S26,2026-12-21,223de9d,dfe_cluster16,make signoff16 on a fresh clone: the derivative's whole run (--record; -j 10),0.0966,0.000,0.0153,,0,55585,6021.4,SIGNOFF PASS dfe_cluster16 (30 checks); ir 1.34% VDD and 1.41% VSS; power 378.59 mW; mutants 27 of 30 and 17 of 20; audits within the doubled time-outs; one uninterrupted make signoff16 (12102 s); release 1.1
 S26,2026-12-21,223de9d,dfe_cluster16,make own-checks TOP=dfe_cluster16 (in make signoff16) and make handoff in the same clone,0.0539,0.000,0.0136,,,623665,,every own script passes at 16 lanes: flat setup +53.9 ps; flat hold FF +13.6 ps; skew 94.5 ps SS and 59.2 ps FF; SLVT 2.17%; idle 2.27%; read-back setup +162.2 ps SS and hold +16.6 ps FF
 S26,2026-12-21,223de9d,both,make final-cluster and make layout-digests-check in the same clone,,,,,,,,release 1.0's DEF and GDS of both levels match R1's digests
+F9,2026-12-21,223de9d,both,.ci/run (make ci) in a clean worktree with an empty HOME,,,,,,,,passes in 1278 s; the machine held at most 33.9 GB (sampled every 15 s from its sixth minute); the derivative's hand-off build ran beside its first 4 minutes

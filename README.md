@@ -72,8 +72,8 @@ survivors equivalent to the RTL (F4). `signoff/pending` is empty.
 
 ## Build and test
 
-The test command is `make ci` (26 minutes on commit ee284e9 from a clean checkout with an
-empty HOME, beside another job; its processes held at most 33.5 GB, run F7). It places the tile, then runs side by side
+The test command is `make ci` (21 minutes on commit 223de9d from a clean worktree with an
+empty HOME; the machine held at most 33.9 GB, run F9). It places the tile, then runs side by side
 the function checks of the tile and of the 13-lane top through the sign-off command (lock,
 design, testbench, coverage, mutants) followed by the derivative's (lock, design,
 testbench, coverage), the tile's floorplan and scan check, its equivalence with the RTL, the
