@@ -131,7 +131,7 @@ Release 1.0 and the hand-off views
 
 In the same clone the driver then ran ``make final-cluster`` for the 13-lane top (16:19 to
 16:22) and ``make layout-digests-check``: both levels' DEF and GDS matched release 1.0's
-reference digests of run R1, so the shared scripts changed since 1.0 moved neither layout and
+reference digests of run R1, so the scripts that both tops use, changed since 1.0, moved neither layout and
 release 1.0's sign-off (S24) stands. It then ran ``make handoff handoff-readback
 handoff-name-bad TOP=dfe_cluster16``; see below.
 
