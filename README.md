@@ -25,8 +25,8 @@ of 223de9d with an empty build folder (run S26, `runs/S26_cluster16_signoff.rst`
 ended in SIGNOFF PASS for the tile and the derivative with every own script passing at 16
 lanes. The same clone rebuilt release 1.0's layouts byte for byte against their reference
 digests (R1), so S24 stands, and built the derivative's hand-off views. Figures below name
-their run; later commits change records and documents only. History is in
-`doc/release_notes.rst` and `runs/`.
+their run; later commits add records, documents and a digest check, and change no build
+input. History is in `doc/release_notes.rst` and `runs/`.
 
 ## Targets and results
 
