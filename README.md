@@ -38,7 +38,7 @@ same tile.
 | main clock, setup at SS, 5% OCV | 1.2047 ns | tile +57.6 ps; top +119.5 ps (tiles by their views); flat +53.9 ps | top +96.6 ps; flat +53.9 ps | S24, S26 |
 | hold at SS and FF | 0 ps | tile +13.7 ps; top +7.3 ps at FF; flat +4.5 ps at FF | top +15.3 ps at FF; flat +13.6 ps at FF | S24, S26 |
 | throughput, latency | 64 symbols per lane per cycle; 9 cycles at most | 64; 6 | 64; 6 | S24, S26 (bench `workload`) |
-| cluster throughput | 768 (13 lanes), 1,024 (16 lanes) symbols per cycle | 832 | 1,024 | S24, S26 |
+| cluster throughput | 832 (13 lanes), 1,024 (16 lanes) symbols per cycle | 832 | 1,024 | F10, S26 |
 | cells | about 450,000 at 13 lanes; reported at 16 | 500,359 routed | 623,665 routed | S24, S26 (`make slvt-share`) |
 | top outline | 195,000 um2 (13 lanes), 238,200 um2 (16 lanes) at most | 1,030.608 x 187.380 um, 193,115 um2 | 1,258.704 x 187.380 um, 235,856 um2 | S24, S26 |
 | channels between tiles | 10 um at most | 9.936 um | 9.936 um | S24, S26 (`make fpcheck`) |
