@@ -30,7 +30,9 @@ Clocks
      - APB bridge
 
 The two clocks are asynchronous, and each crossing between them is synchronized
-inside the block. ``clk`` must be the clock of the FFE and FEC registers that face the
+inside the block. Each clock may run below its mission frequency, in any phase to the
+other, as long as ``clk`` runs at least twice as fast as ``pclk``. ``pclk`` may stop
+between accesses while both resets are high. ``clk`` must be the clock of the FFE and FEC registers that face the
 block. The lane clocks are gated inside the block, and no clock enable is needed
 outside.
 
@@ -43,8 +45,10 @@ asserted and released in any order, but both clocks must run while either is low
 ``rst_n`` must stay low for at least 4 ``clk`` cycles and at least 2 ``pclk`` cycles, and
 ``presetn`` for at least 2 ``pclk`` cycles.
 
-After ``rst_n`` is released, the reset passes a two-flop synchronizer and a three-stage
-tree to the lanes, and the bridge then needs two more ``pclk`` cycles to see it end.
+After ``rst_n`` is released, the reset passes a two-flop synchronizer, an 8-cycle hold and
+a three-stage tree, so a lane takes beats from the 13th ``clk`` edge that samples
+``rst_n`` high (the 14th if the first synchronizer flop goes metastable). The bridge then
+needs two more ``pclk`` cycles to see the reset end.
 Accesses in that window end with ``apb_pslverr``. After reset all lanes run with
 adaptation frozen and the default thresholds (-48, 0, +48), and its histogram bins hold
 unknown values.

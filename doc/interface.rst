@@ -599,6 +599,10 @@ No port accepts a transfer while the logic behind it is in reset. The APB port h
 no command while its ``rst_n`` is low, and ``fec_valid`` is then low. An engine counts
 nothing while it is in reset.
 
+``presetn`` must also reset the APB master, so that an access in progress ends when
+``presetn`` is asserted. An access that the master holds through ``presetn`` is taken
+again after the release, so a write that the main side had already taken lands twice.
+
 .. list-table::
    :header-rows: 1
    :widths: 35 65
@@ -626,9 +630,13 @@ nothing while it is in reset.
      - ``apb_pready`` stays low and the access is not taken.
    * - access in the first cycle after ``presetn`` is released
      - ``apb_pready`` stays low until the bridge is out of reset and its synchronized
-       busy and acknowledge read low. The access then completes normally.
+       busy and acknowledge read low, and the access then completes normally. The
+       bridge's own errors are answered once it is out of reset, without waiting for
+       them.
    * - ``presetn`` asserted during an access
-     - The APB side of the access ends without ``apb_pready``. If it was already handed
+     - The bridge may still raise ``apb_pready`` in the two ``pclk`` cycles that
+       ``presetn`` takes through its synchronizer; a master in the same reset ignores
+       it. If the access was already handed
        to the main side, the main side completes it or not, in either order, and a
        write lands with its whole payload or not at all, never with another address or
        data. A read's data are dropped. The next access waits until the main side has

@@ -399,9 +399,9 @@ Resets
 
 ``rst_n`` is an asynchronous input. It passes a two-flop synchronizer of plain flops at
 the west end (all flops are scan flops, and the kit has no scan flop with an
-asynchronous reset). The synchronized reset then goes through a pipelined reset tree of
-three register stages to each lane's slice, engine and tile ``rst_n``, the same depth
-for all lanes. The main domain's registers reset synchronously.
+asynchronous reset). The synchronized reset holds the root of a pipelined reset tree for
+8 more cycles and then passes three register stages to each lane's slice, engine and tile
+``rst_n``, the same depth for all lanes. The main domain's registers reset synchronously.
 
 ``presetn`` is synchronized by two flops in ``pclk``, and the ``pclk`` logic resets
 synchronously.
