@@ -15,10 +15,6 @@ foreach {corner tag} {slow ss fast ff} {
     read_liberty -corner $corner $::env(LANE_VIEWS)/dfe_lane_$tag.lib
 }
 
-# the last strip flop of chains 0, 4 and 8 drives both the tile's rst_n and its scan_in, which the
-# timer notes once for each tile at its first update, and which would stop read_constraints
-suppress_message STA 3792
-
 # the platform leaves M8 and M9 without resistance, which grid analysis needs
 set_layer_rc -layer M8 -resistance 8.4E-03
 set_layer_rc -layer M9 -resistance 8.9E-03

@@ -13,10 +13,6 @@ foreach view $::env(MACRO_VIEWS) {
 }
 source $platform/setRC.tcl
 
-# in the top, the last strip flop of chains 0, 4 and 8 drives both the tile's rst_n and its scan_in,
-# which the timer notes once for each tile while the constraints are read
-suppress_message STA 3792
-
 # the level's own constraints after its tree, without drivers on its inputs, since the model would
 # count the driving cell into every arc
 set ::env(PORT_DRIVERS) 0

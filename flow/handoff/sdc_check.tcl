@@ -20,9 +20,6 @@ foreach view $::env(MACRO_VIEWS) {
 read_verilog $::env(NETLIST)
 link_design $::env(CELL_NAME)
 
-# in the top, the last strip flop of chains 0, 4 and 8 drives both the tile's rst_n and its scan_in,
-# which the timer notes once for each tile while the constraints are read
-suppress_message STA 3792
 source flow/common/checks.tcl
 
 # a current_design that names another cell is only a warning, which read_constraints turns into an error
