@@ -25,8 +25,8 @@ of 223de9d with an empty build folder (run S26, `runs/S26_cluster16_signoff.rst`
 ended in SIGNOFF PASS for the tile and the derivative with every own script passing at 16
 lanes. The same clone rebuilt release 1.0's layouts byte for byte against their reference
 digests (R1), so S24 stands, and built the derivative's hand-off views. Figures below name
-their run; later commits add records, documents and a digest check, and change no build
-input. History is in `doc/release_notes.rst` and `runs/`.
+their run; later commits add records, documents, a digest check and the 13-lane top's
+current throughput limit (F10), and rebuild both tops' layouts byte for byte (R2). History is in `doc/release_notes.rst` and `runs/`.
 
 ## Targets and results
 
@@ -117,9 +117,14 @@ Closed:
   survivor 27 killed (F6, F8), its clock distribution (C12), SIGNOFF PASS dfe_cluster16 with
   every own script at 16 lanes in one uninterrupted run on a fresh clone (S26), and its
   hand-off views under the name `dfe_cluster16`, read back (S26).
+- The 13-lane top's cluster throughput limit of 832 symbols per cycle (64 on each of its 13
+  lanes): lock, design, bench and goals checks pass against it (F10).
 
 Open:
 
+- The 13-lane top's whole sign-off (S24) ran against the former throughput limit of 768
+  symbols per cycle. F10's partial runs meet the current limit; a whole run against it has
+  not been made.
 - Hold at FF at the tiles' sample pins is thin at 13 lanes: +7.3 ps at the top's sign-off
   and +4.5 ps in flat timing (S24).
 - The derivative's sample pins hold 16,433 delay cells, 2.8 times the 13-lane top's, because
