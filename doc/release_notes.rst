@@ -35,7 +35,10 @@ both tops (``CLOCK_GATE_LEVELS``, trial C13b), and change records and documents.
 layout: the derivative's layouts are those of C12 and S25, which had equal figures.
 
 The records of run S26 and the derivative's digest check (``make layout-digests16-check``)
-follow in later commits, which change no build input.
+follow in later commits. After them, the 13-lane top's limits ask for 832 symbols per cycle,
+which its bench meets (run F10), the documents state the reset latency and the clock and
+APB reset limits, and three flow scripts drop a message suppression whose cause had gone;
+both tops' layouts rebuild byte for byte after that change (run R2).
 
 Known limitations of the derivative, beyond release 1.0's:
 
