@@ -75,3 +75,4 @@ F9,2026-12-21,223de9d,both,.ci/run (make ci) in a clean worktree with an empty H
 F10,2026-12-22,6a384cd,dfe_cluster,"signoff run --only lock,design,bench (-j 4)",,,,,,,,PARTIAL 3 of 3 passed; lock equal to the locked limits with bench_symbols_per_cycle at least 832; bench measured 832
 F10,2026-12-22,6a384cd,dfe_cluster,"signoff run --only lock,design,bench,size,placement,goals (-j 4) on the rebuilt release 1.0 layouts",,,,,,14838,,PARTIAL 6 of 6 passed; goals 4 of 4 (832 symbols per cycle against at least 832; die 193120 um2); a run of goals without a layout failed on its die-area item for want of the figure
 R2,2026-12-22,7e5b1e3,both,"both tops redone from their clock tree on the build of F10 run 3 (make final-cluster, final-cluster TOP=dfe_cluster16), make handoff handoff16 and both read-backs",,,,,,,,DEF and GDS of both levels and of the derivative equal release 1.0's and release 1.1's digests; no STA-3792 with the suppression dropped; read-back setup +179.3 ps SS and hold +24.2 ps FF at 13 lanes and +162.2 ps and +16.6 ps at 16 lanes
+F11,2026-12-22,3e70e6d,both,.ci/run (make ci) in a clean worktree with an empty HOME,,,,,,,,passes in 1141 s; memory not sampled; nothing else ran beside it
