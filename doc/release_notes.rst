@@ -39,6 +39,8 @@ follow in later commits. After them, the 13-lane top's limits ask for 832 symbol
 which its bench meets (run F10), the documents state the reset latency and the clock and
 APB reset limits, and three flow scripts drop a message suppression whose cause had gone;
 both tops' layouts rebuild byte for byte after that change (run R2).
+On commit fc8dbc3, run S27 signed the tile and the 13-lane top off again from a fresh clone
+against the current limits, with release 1.0's layouts and every figure of S24.
 
 Known limitations of the derivative, beyond release 1.0's:
 

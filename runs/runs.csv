@@ -76,3 +76,6 @@ F10,2026-12-22,6a384cd,dfe_cluster,"signoff run --only lock,design,bench (-j 4)"
 F10,2026-12-22,6a384cd,dfe_cluster,"signoff run --only lock,design,bench,size,placement,goals (-j 4) on the rebuilt release 1.0 layouts",,,,,,14838,,PARTIAL 6 of 6 passed; goals 4 of 4 (832 symbols per cycle against at least 832; die 193120 um2); a run of goals without a layout failed on its die-area item for want of the figure
 R2,2026-12-22,7e5b1e3,both,"both tops redone from their clock tree on the build of F10 run 3 (make final-cluster, final-cluster TOP=dfe_cluster16), make handoff handoff16 and both read-backs",,,,,,,,DEF and GDS of both levels and of the derivative equal release 1.0's and release 1.1's digests; no STA-3792 with the suppression dropped; read-back setup +179.3 ps SS and hold +24.2 ps FF at 13 lanes and +162.2 ps and +16.6 ps at 16 lanes
 F11,2026-12-22,3e70e6d,both,.ci/run (make ci) in a clean worktree with an empty HOME,,,,,,,,passes in 1141 s; memory not sampled; nothing else ran beside it
+S27,2026-12-22,fc8dbc3,dfe_lane,make signoff on a fresh clone: the tile's whole run (--record; -j 14),0.0576,0.000,0.0137,,0,35505,4994.3,SIGNOFF PASS dfe_lane (27 checks) as in S24
+S27,2026-12-22,fc8dbc3,dfe_cluster,make signoff on a fresh clone: the top's whole run against the current limits (--record; -j 14),0.1195,0.000,0.0073,,0,38820,121738.8,SIGNOFF PASS dfe_cluster (30 checks); goals 832 symbols per cycle against at least 832; ir 1.65% VDD and 1.46% VSS; power 306.14 mW; one uninterrupted make signoff (6997 s); layouts equal release 1.0's digests
+S27,2026-12-22,fc8dbc3,dfe_cluster,make own-checks (in make signoff) and make handoff handoff-readback in the same clone,0.0539,0.000,0.0045,,,500359,,every own script passes: flat setup +53.9 ps; flat hold FF +4.5 ps; skew 78.8 ps SS and 47.0 ps FF; SLVT 2.13%; idle 2.27%; read-back setup +179.3 ps SS and hold +24.2 ps FF

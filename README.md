@@ -25,20 +25,24 @@ of 223de9d with an empty build folder (run S26, `runs/S26_cluster16_signoff.rst`
 ended in SIGNOFF PASS for the tile and the derivative with every own script passing at 16
 lanes. The same clone rebuilt release 1.0's layouts byte for byte against their reference
 digests (R1), so S24 stands, and built the derivative's hand-off views. Figures below name
-their run; later commits add records, documents, a digest check and the 13-lane top's
-current throughput limit (F10), and rebuild both tops' layouts byte for byte (R2). History is in `doc/release_notes.rst` and `runs/`.
+their run. Later commits add records, documents, a digest check and the 13-lane top's
+current throughput limit of 832 symbols per cycle, and change no layout (R2). On commit
+fc8dbc3, one uninterrupted `make signoff SIGNOFF_FLAGS=--record` on a fresh clone (run S27,
+`runs/S27_cluster_signoff_832.rst`, 1 h 57 min) signed both levels off again against the
+current limits, with release 1.0's layouts rebuilt byte for byte and every figure equal to
+S24's. History is in `doc/release_notes.rst` and `runs/`.
 
 ## Targets and results
 
-Release 1.0's figures come from run S24, the derivative's from run S26. Both tops carry the
-same tile.
+Release 1.0's figures come from run S24, repeated figure for figure by S27 against the
+current limits; the derivative's come from run S26. Both tops carry the same tile.
 
 | target | limit | `dfe_lane`, `dfe_cluster` (13 lanes) | `dfe_cluster16` | runs |
 |---|---|---|---|---|
 | main clock, setup at SS, 5% OCV | 1.2047 ns | tile +57.6 ps; top +119.5 ps (tiles by their views); flat +53.9 ps | top +96.6 ps; flat +53.9 ps | S24, S26 |
 | hold at SS and FF | 0 ps | tile +13.7 ps; top +7.3 ps at FF; flat +4.5 ps at FF | top +15.3 ps at FF; flat +13.6 ps at FF | S24, S26 |
 | throughput, latency | 64 symbols per lane per cycle; 9 cycles at most | 64; 6 | 64; 6 | S24, S26 (bench `workload`) |
-| cluster throughput | 832 (13 lanes), 1,024 (16 lanes) symbols per cycle | 832 | 1,024 | F10, S26 |
+| cluster throughput | 832 (13 lanes), 1,024 (16 lanes) symbols per cycle | 832 | 1,024 | S27, S26 |
 | cells | about 450,000 at 13 lanes; reported at 16 | 500,359 routed | 623,665 routed | S24, S26 (`make slvt-share`) |
 | top outline | 195,000 um2 (13 lanes), 238,200 um2 (16 lanes) at most | 1,030.608 x 187.380 um, 193,115 um2 | 1,258.704 x 187.380 um, 235,856 um2 | S24, S26 |
 | channels between tiles | 10 um at most | 9.936 um | 9.936 um | S24, S26 (`make fpcheck`) |
@@ -58,8 +62,8 @@ reports are in the run records of `runs/`.
 
 | level | verdict | run |
 |---|---|---|
-| `dfe_lane` | SIGNOFF PASS, 27 checks (setup +57.6 ps, hold +13.7 ps, drop 0.32%, 18.28 mW) | S24 (commit 6d8cc12), again in S25 and S26 |
-| `dfe_cluster` | SIGNOFF PASS, 30 checks (setup +119.5 ps, hold +7.3 ps, drop 1.65%, 306.14 mW) | S24 (commit 6d8cc12) |
+| `dfe_lane` | SIGNOFF PASS, 27 checks (setup +57.6 ps, hold +13.7 ps, drop 0.32%, 18.28 mW) | S24 (commit 6d8cc12), again in S25, S26 and S27 (commit fc8dbc3) |
+| `dfe_cluster` | SIGNOFF PASS, 30 checks (setup +119.5 ps, hold +7.3 ps, drop 1.65%, 306.14 mW, 832 symbols per cycle) | S24 (commit 6d8cc12); S27 (commit fc8dbc3) against the current limits |
 | `dfe_cluster16` | SIGNOFF PASS, 30 checks (setup +96.6 ps, hold +15.3 ps, drop 1.41%, 378.59 mW, mutants 27 of 30) | S26 (commit 223de9d) |
 
 The project's own scripts cover what the command does not measure: the scan flush
@@ -72,8 +76,8 @@ survivors equivalent to the RTL (F4). `signoff/pending` is empty.
 
 ## Build and test
 
-The test command is `make ci` (21 minutes on commit 223de9d from a clean worktree with an
-empty HOME; the machine held at most 33.9 GB, run F9). It places the tile, then runs side by side
+The test command is `make ci` (19 minutes on commit 3e70e6d from a clean worktree with an
+empty HOME, run F11; 21 minutes and at most 33.9 GB on commit 223de9d, run F9). It places the tile, then runs side by side
 the function checks of the tile and of the 13-lane top through the sign-off command (lock,
 design, testbench, coverage, mutants) followed by the derivative's (lock, design,
 testbench, coverage), the tile's floorplan and scan check, its equivalence with the RTL, the
@@ -118,15 +122,12 @@ Closed:
   every own script at 16 lanes in one uninterrupted run on a fresh clone (S26), and its
   hand-off views under the name `dfe_cluster16`, read back (S26).
 - The 13-lane top's cluster throughput limit of 832 symbols per cycle (64 on each of its 13
-  lanes): lock, design, bench and goals checks pass against it (F10).
+  lanes): partial runs (F10) and a whole sign-off on a fresh clone (S27) pass against it.
 
 Open:
 
-- The 13-lane top's whole sign-off (S24) ran against the former throughput limit of 768
-  symbols per cycle. F10's partial runs meet the current limit; a whole run against it has
-  not been made.
 - Hold at FF at the tiles' sample pins is thin at 13 lanes: +7.3 ps at the top's sign-off
-  and +4.5 ps in flat timing (S24).
+  and +4.5 ps in flat timing (S24, S27).
 - The derivative's sample pins hold 16,433 delay cells, 2.8 times the 13-lane top's, because
   the longer clock path's derate counts against the port budgets (C12). Strips that trail
   their tiles cut them to 4,526, but only in timing with the tile's views: flat timing then
