@@ -79,3 +79,4 @@ F11,2026-12-22,3e70e6d,both,.ci/run (make ci) in a clean worktree with an empty 
 S27,2026-12-22,fc8dbc3,dfe_lane,make signoff on a fresh clone: the tile's whole run (--record; -j 14),0.0576,0.000,0.0137,,0,35505,4994.3,SIGNOFF PASS dfe_lane (27 checks) as in S24
 S27,2026-12-22,fc8dbc3,dfe_cluster,make signoff on a fresh clone: the top's whole run against the current limits (--record; -j 14),0.1195,0.000,0.0073,,0,38820,121738.8,SIGNOFF PASS dfe_cluster (30 checks); goals 832 symbols per cycle against at least 832; ir 1.65% VDD and 1.46% VSS; power 306.14 mW; one uninterrupted make signoff (6997 s); layouts equal release 1.0's digests
 S27,2026-12-22,fc8dbc3,dfe_cluster,make own-checks (in make signoff) and make handoff handoff-readback in the same clone,0.0539,0.000,0.0045,,,500359,,every own script passes: flat setup +53.9 ps; flat hold FF +4.5 ps; skew 78.8 ps SS and 47.0 ps FF; SLVT 2.13%; idle 2.27%; read-back setup +179.3 ps SS and hold +24.2 ps FF
+F12,2026-12-22,65f76b7,both,.ci/run (make ci) in a clean worktree with an empty HOME,,,,,,,,passes in 1135 s; memory not sampled; nothing else ran beside it
